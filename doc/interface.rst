@@ -1,0 +1,620 @@
+Interface specification
+=======================
+
+The ``mmu`` block translates the effective addresses of L1 TLB misses into real page numbers. It takes requests from the instruction and data L1 TLBs, answers hits five cycles after acceptance, and sends misses to ``WALKERS`` table walkers (planned 4, accepted 3 to 6) that read translation tables through the walk port. It also carries one register stage of the core's L2-to-L1 fill bus. This document gives everything that is seen at the ports and registers. Names in ``code`` are ports, registers or fields.
+
+All ports except the AXI4-Lite ports are sampled and driven on the rising edge of ``clk``. The AXI4-Lite ports are on ``axi_clk``, which is ``clk`` divided by two, with its rising edges on every other rising edge of ``clk``.
+
+Ports
+-----
+
+Clocks, resets and scan
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk``
+     - in
+     - 1
+     - Core clock, 800 MHz
+   * - ``rst_n``
+     - in
+     - 1
+     - Core-domain reset, active low, asynchronous at the port
+   * - ``axi_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, ``clk`` divided by two
+   * - ``axi_aresetn``
+     - in
+     - 1
+     - AXI-domain reset, active low, asynchronous at the port
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable, 0 in functional mode; also the test enable of every clock gate
+   * - ``scan_in``
+     - in
+     - 8
+     - Scan chain inputs
+   * - ``scan_out``
+     - out
+     - 8
+     - Scan chain outputs (0 in the RTL; the chains are stitched in the layout)
+
+L1 request and response ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+There are two identical ports, ``l1i_`` (instruction) and ``l1d_`` (data). Only the prefix differs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``req_valid``
+     - in
+     - 1
+     - A lookup request is present
+   * - ``req_ready``
+     - out
+     - 1
+     - The block accepts the request in this cycle (driven from a flop)
+   * - ``req_ea``
+     - in
+     - 52
+     - Effective address; bits 11:0 are the page offset and are not used
+   * - ``req_context``
+     - in
+     - 8
+     - Context (address space) number
+   * - ``req_access``
+     - in
+     - 3
+     - Access type, see `Access types`_
+   * - ``req_id``
+     - in
+     - 4
+     - Request tag, returned with the response
+   * - ``rsp_valid``
+     - out
+     - 1
+     - A response is present (one cycle); there is no ready
+   * - ``rsp_id``
+     - out
+     - 4
+     - Tag of the request that this answers
+   * - ``rsp_rpn``
+     - out
+     - 40
+     - Real page number of the page base, in 4 KB units, with the bits below the page size zero
+   * - ``rsp_size``
+     - out
+     - 2
+     - Page size: 0 = 4 KB, 1 = 64 KB, 2 = 2 MB, 3 = 1 GB
+   * - ``rsp_attr``
+     - out
+     - 8
+     - Storage attributes from the leaf entry
+   * - ``rsp_fault``
+     - out
+     - 1
+     - The request faulted; ``rsp_rpn``, ``rsp_size`` and ``rsp_attr`` are then 0
+   * - ``rsp_fault_code``
+     - out
+     - 3
+     - Fault code, see `Fault codes`_; 0 when ``rsp_fault`` is 0
+
+Walk port
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``walk_req_valid``
+     - out
+     - 1
+     - A line read is requested
+   * - ``walk_req_ready``
+     - in
+     - 1
+     - The L2 accepts the read
+   * - ``walk_req_addr``
+     - out
+     - 46
+     - Line address, real address bits 51:6
+   * - ``walk_req_id``
+     - out
+     - 3
+     - Number of the walker that reads (0 to ``WALKERS``-1)
+   * - ``walk_rsp_valid``
+     - in
+     - 1
+     - A line is returned
+   * - ``walk_rsp_ready``
+     - out
+     - 1
+     - The block accepts the line; high whenever the core domain is out of reset and the sweep is over
+   * - ``walk_rsp_data``
+     - in
+     - 512
+     - The line; byte 0 of the line is bits 7:0
+   * - ``walk_rsp_id``
+     - in
+     - 3
+     - The ``walk_req_id`` of the read that this answers
+   * - ``walk_rsp_error``
+     - in
+     - 1
+     - The read failed; the data is ignored
+
+Fill bus, invalidations
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``fill_in_valid``
+     - in
+     - 1
+     - Fill bus valid from the north
+   * - ``fill_in_data``
+     - in
+     - 551
+     - Fill bus data from the north
+   * - ``fill_out_valid``
+     - out
+     - 1
+     - ``fill_in_valid`` one cycle later
+   * - ``fill_out_data``
+     - out
+     - 551
+     - ``fill_in_data`` of the last cycle in which ``fill_in_valid`` was high
+   * - ``inv_valid``
+     - in
+     - 1
+     - An invalidation is present (one cycle); there is no ready
+   * - ``inv_kind``
+     - in
+     - 2
+     - 0 = address, 1 = context, 2 = all, 3 = all
+   * - ``inv_context``
+     - in
+     - 8
+     - Context of an address or context invalidation
+   * - ``inv_ea``
+     - in
+     - 40 (51:12)
+     - Page address of an address invalidation
+
+The fill bus is 552 bits wide with its valid. The data flops load only in a cycle in which ``fill_in_valid`` is high, because that valid gates their clock. ``rst_n`` clears ``fill_out_valid`` and leaves the data.
+
+AXI4-Lite
+~~~~~~~~~
+
+A 32-bit AXI4-Lite slave with a 12-bit byte address: ``axi_awvalid``, ``axi_awready``, ``axi_awaddr[11:0]``, ``axi_wvalid``, ``axi_wready``, ``axi_wdata[31:0]``, ``axi_wstrb[3:0]``, ``axi_bvalid``, ``axi_bready``, ``axi_bresp[1:0]``, ``axi_arvalid``, ``axi_arready``, ``axi_araddr[11:0]``, ``axi_rvalid``, ``axi_rready``, ``axi_rdata[31:0]``, ``axi_rresp[1:0]``. There are no protection signals. Address bits 1:0 are ignored. Write address and write data may arrive in either order or together; the write completes when both have been accepted. One write and one read may be in progress at a time, and each channel follows the AXI rules (valid never waits for ready, and a source holds valid and its payload until the handshake).
+
+Lookups
+-------
+
+Handshake and timing
+~~~~~~~~~~~~~~~~~~~~
+
+A request is accepted in a cycle in which ``req_valid`` and ``req_ready`` are both high. The requester holds ``req_valid`` and the payload stable until the request is accepted. ``req_ready`` comes from a flop and never depends on an input in the same cycle, so at most one of ``l1i_req_ready`` and ``l1d_req_ready`` is high in a cycle. A ready may be high while its valid is low; that slot is then lost.
+
+The lookup pipeline takes one request per cycle. When both ports hold ``req_valid`` the readies alternate, so each port gets every other cycle and the block accepts one lookup per cycle in total. Both readies are low in a cycle that precedes a pipeline slot taken by a walk completion, a miss answer or an invalidation, while an invalidation is queued or in progress, while a lookup could not get a miss-queue entry, and during reset and the reset sweep.
+
+A request accepted in cycle c that hits has its response on the same port in cycle c+5, with ``rsp_valid`` high for that one cycle. Hits on one port leave in the order of acceptance. A miss is answered later, when its walk is done, on the port that it came from, and responses of misses may overtake each other and hits. The L1 TLB tells them apart by ``rsp_id``; the block never holds two unanswered requests of one port with one id unless the L1 sent them, and it answers each accepted request exactly once.
+
+Access types
+~~~~~~~~~~~~
+
+``req_access[1:0]`` is 0 for a load, 1 for a store, 2 for an instruction fetch; 3 is not a legal access type. ``req_access[2]`` is 1 for a privileged access and 0 for a user access.
+
+A translation allows the access when the leaf grants it: a load needs R, a store needs W, a fetch needs X, and a user access also needs U. A privileged access ignores U. An illegal access type faults with code 7, without a lookup of the arrays' result. A permission fault is not a walk fault: the translation is still held in the arrays, and the next request to the page is checked with its own access type.
+
+Fault codes
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Code
+     - Name
+     - Cause
+   * - 0
+     - none
+     - no fault
+   * - 1
+     - not present
+     - an entry of the guest or native radix walk with V clear, a leaf at the root level, or a level-1 entry that is not a leaf
+   * - 2
+     - permission
+     - the translation exists but does not allow the access
+   * - 3
+     - hashed miss
+     - no entry matches in the primary or the secondary group
+   * - 4
+     - read error
+     - a walk read returned ``walk_rsp_error``
+   * - 5
+     - host fault
+     - in a nested walk, the host tables have no valid translation for a guest-real address
+   * - 6
+     - bad context
+     - the context table entry has V clear, or a hashed context names the 1 GB page size
+   * - 7
+     - bad access
+     - ``req_access[1:0]`` is 3
+
+Translation
+-----------
+
+Memory formats are little-endian. A walk reads whole 64-byte lines. A 64-bit entry *i* of a line is bits 64 *i* + 63 to 64 *i* of ``walk_rsp_data``; a 128-bit entry *i* is bits 128 *i* + 127 to 128 *i*.
+
+Context table
+~~~~~~~~~~~~~
+
+Every walk starts with the context table entry of the request's context. The table holds 256 entries of 16 bytes at real address ``CTX_BASE`` x 4096; the entry of context *n* is at byte offset 16 *n*.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - V
+     - Entry valid; clear gives fault 6
+   * - 1
+     - HASHED
+     - 0 = radix tables, 1 = hashed page table
+   * - 2
+     - NESTED
+     - Radix only: the guest tables and pages are at guest-real addresses, translated through the host tables
+   * - 4:3
+     - HSIZE
+     - Hashed only: the context's page size (0 = 4 KB, 1 = 64 KB, 2 = 2 MB; 3 gives fault 6)
+   * - 9:5
+     - HTABSIZE
+     - Hashed only: log2 of the number of 128-byte groups, 0 to 24
+   * - 55:16
+     - ROOT
+     - Radix only: page number of the root table (64 KB aligned; bits 3:0 are ignored), guest-real when NESTED
+   * - 111:72
+     - HTAB
+     - Hashed only: real page number of the hashed page table, aligned to its size
+   * - others
+     - 
+     - Ignored
+
+Radix tables
+~~~~~~~~~~~~
+
+A radix walk has four levels. The root table (level 4) has 8,192 entries indexed by ``ea[51:39]``; the tables of levels 3, 2 and 1 have 512 entries each, indexed by ``ea[38:30]``, ``ea[29:21]`` and ``ea[20:12]``. A table entry is 64 bits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - V
+     - Valid
+   * - 1
+     - L
+     - Leaf; otherwise the entry points at the next table
+   * - 2
+     - S
+     - At level 1: the leaf maps the aligned 64 KB run of 16 entries that holds it
+   * - 3
+     - R
+     - Read allowed
+   * - 4
+     - W
+     - Write allowed
+   * - 5
+     - X
+     - Execute allowed
+   * - 6
+     - U
+     - User access allowed
+   * - 15:8
+     - ATTR
+     - Storage attributes, returned in ``rsp_attr``
+   * - 55:16
+     - RPN
+     - Page number of the next table (4 KB aligned) or of the page
+   * - others
+     - 
+     - Ignored
+
+A leaf at level 3 maps 1 GB, at level 2 maps 2 MB, and at level 1 maps 4 KB, or 64 KB when S is set. The RPN bits below the page size are ignored. A leaf at level 4, a level-1 entry without L, or any entry on the path with V clear gives fault 1.
+
+Nested radix
+~~~~~~~~~~~~
+
+When NESTED is set, ROOT and every table RPN of the guest walk are guest-real page numbers, and so is the RPN of the guest leaf. Each is translated through the host tables before use: a four-level radix walk with the same format, rooted at real page ``HOST_ROOT``, not nested, with permissions ignored. A host walk that finds an entry with V clear, a leaf at level 4 or a level-1 entry that is not a leaf gives fault 5. The translation of the guest leaf's page takes the smaller of the guest and host page sizes. Its R, W and X are the AND of the guest and host leaves' bits, its U and ATTR are the guest's. A walk makes at most 25 reads: the context entry, four guest entries, and four host walks for the root and three table pointers plus one for the page.
+
+Hashed page table
+~~~~~~~~~~~~~~~~~
+
+When HASHED is set the walker looks up one page size, HSIZE. The segment ID is ``VSID = {context, ea[51:28]}`` (32 bits). The page index ``PIDX`` is ``ea[27:12]`` for 4 KB, ``ea[27:16]`` for 64 KB and ``ea[27:21]`` for 2 MB, zero-extended to 16 bits. The hash is
+
+``HASH = VSID ^ {14'b0, HSIZE, PIDX}`` (32 bits),
+
+the primary group number is ``HASH`` and the secondary group number is ``~HASH``, each taken modulo 2\ :sup:`HTABSIZE`. Group *g* is the 128 bytes at real address ``HTAB`` x 4096 + 128 *g*: two lines of four 16-byte entries each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 0
+     - V
+     - Valid
+   * - 1
+     - H
+     - 0 = placed by the primary hash, 1 = by the secondary
+   * - 3:2
+     - SIZE
+     - Page size
+   * - 4
+     - R
+     - Read allowed
+   * - 5
+     - W
+     - Write allowed
+   * - 6
+     - X
+     - Execute allowed
+   * - 7
+     - U
+     - User access allowed
+   * - 15:8
+     - ATTR
+     - Storage attributes
+   * - 47:16
+     - VSID
+     - Segment ID
+   * - 63:48
+     - PIDX
+     - Page index
+   * - 103:64
+     - RPN
+     - Real page number (bits below the page size ignored)
+   * - others
+     - 
+     - Ignored
+
+An entry matches when V is set, H equals the group it is found in (0 in the primary, 1 in the secondary), SIZE equals HSIZE, and VSID and PIDX equal the request's. The walker searches the primary group's first line, then its second, then the secondary group's two lines, and takes the first match in that order (entry 0 to 3 of a line). No match gives fault 3.
+
+Walk port
+~~~~~~~~~
+
+Each walker has at most one read outstanding, and ``walk_req_id`` is its number, so responses may return in any order and at any distance. A walker that issued a read waits for its response however long it takes. ``walk_rsp_ready`` is high whenever the core domain is out of reset and the reset sweep is over. A response whose id has no read outstanding is not expected and is ignored.
+
+Integration rule: ``rst_n`` is asserted only together with the reset of the L2's walk-read interface, so no walk response crosses a core reset. A synchronous reset erases the record of reads in flight, so a response that did cross one could be taken as the answer to a later read.
+
+Arrays, misses and ordering
+---------------------------
+
+Lookup arrays
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Organization
+     - Set index
+     - Tag
+   * - 4 KB
+     - 4 ways x 256 sets, SRAM
+     - ``ea[19:12]``
+     - ``ea[51:20]``, context
+   * - 64 KB
+     - 2 ways x 256 sets, SRAM
+     - ``ea[23:16]``
+     - ``ea[51:24]``, context
+   * - 2 MB
+     - 2 ways x 256 sets, SRAM
+     - ``ea[28:21]``
+     - ``ea[51:29]``, context
+   * - 1 GB
+     - 16 entries, fully associative, flops
+     - none
+     - ``ea[51:30]``, context
+
+A successful walk writes its translation into the array of its page size. Each way is one 128-bit word of a 256 x 128 SRAM:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 0
+     - valid
+   * - 8:1
+     - context
+   * - 40:9
+     - tag (upper bits zero for the 64 KB and 2 MB arrays)
+   * - 80:41
+     - RPN of the page base
+   * - 88:81
+     - ATTR
+   * - 92:89
+     - R, W, X, U (bit 89 is R)
+   * - 127:93
+     - zero
+
+Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
+
+When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
+
+Misses and walks
+~~~~~~~~~~~~~~~~
+
+A lookup that misses everywhere joins the miss queue, whose entry is reserved before the lookup is accepted, so an accepted request is never refused later. A miss waits for a walker already walking its 4 KB page (same context and ``ea[51:12]``), or takes a free walker, or waits in the queue in order of arrival. A miss whose page was refilled after its probe read the arrays (in the last four cycles) is looked up again. A walk ends in one pipeline slot of its own, which writes the translation on success and carries the result to the response register of its miss's port. Each miss that waited on the walk is answered in a slot of its own with the walk's result and its own permission check; after a walk fault, every waiter gets the same fault code.
+
+Invalidations
+~~~~~~~~~~~~~
+
+``inv_valid`` is sampled every cycle and every invalidation is kept. They are carried out in order of arrival from a queue of eight. A ninth that finds the queue full turns the whole queue into one invalidate-all, which is always safe for a TLB, and sets ``STATUS.INV_OVERFLOW``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Effect
+   * - address (0)
+     - Every array entry of ``inv_context`` that maps ``inv_ea`` is made invalid, in every page size. The walk-cache entries that the address indexes at each of the three table levels are made invalid.
+   * - context (1)
+     - Every array entry of ``inv_context`` is made invalid. The walk cache and the guest-to-host cache are emptied.
+   * - all (2, 3)
+     - Every array entry is made invalid. The walk cache and the guest-to-host cache are emptied.
+
+A lookup accepted in the same cycle in which ``inv_valid`` is high, or earlier, is ordered before the invalidation and may return the old translation. From the next cycle on both readies stay low until the queue is empty and the last invalidation has been written, so every lookup accepted later sees it. The hypervisor sends a context or all invalidation after it changes host tables, because the guest-to-host cache is indexed by guest-real address, which no invalidation carries.
+
+A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Misses accepted after the invalidation never wait on it.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - Both L1 ports ask for one page
+     - Both are accepted in different cycles and answered independently. If both miss, the later one waits on the first one's walk and gets the same translation.
+   * - A refill and a probe of its page
+     - The refill is written in its slot's first stage, so a probe accepted in the cycle after the refill's slot sees it. A probe that read earlier and missed is looked up again and hits.
+   * - Two walks of one page
+     - Not possible for one 4 KB page: the second miss waits. Two 4 KB pages of one large page may be walked together, and both refills are written.
+   * - Invalidation against lookups
+     - Lookups accepted in or before the invalidation's cycle are ordered before it; later ones see it.
+   * - Invalidation against a walk or refill in flight
+     - The walk is answered normally and writes nothing. A refill whose slot came before the invalidation's is overwritten by it.
+   * - An AXI4-Lite access during either reset
+     - Not accepted: every AXI4-Lite ready is low while either domain is in reset.
+   * - A register write and a lookup
+     - A write of ``CTX_BASE`` or ``HOST_ROOT`` takes effect for walks started after the write response; walks in flight keep the value they started with.
+
+Registers
+---------
+
+Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the core domain. A read of an address not listed returns 0 with SLVERR; a write to it has no effect and returns SLVERR. Writes to read-only registers have no effect and return OKAY. ``axi_wstrb`` selects the bytes that a write changes. Counters count events of the core domain, wrap at 2\ :sup:`32` and keep counting through AXI4-Lite reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Meaning
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x4D4D5500 + ``WALKERS``
+     - Block identity; bits 3:0 give the number of walkers
+   * - 0x004
+     - ``CTRL``
+     - RW
+     - 0x1
+     - Bit 0 ``COUNT_EN``: counters count when set. Bit 1 ``COUNT_CLEAR``: writing 1 clears every counter; reads 0.
+   * - 0x008
+     - ``STATUS``
+     - RW1C
+     - 0x0
+     - Bit 0 ``DOUBLE_HIT``: reserved for the B1 stepping, reads 0. Bit 1 ``INV_OVERFLOW``: the invalidation queue overflowed. Bit 2 ``WALK_ERROR``: a walk read returned an error. Bit 3 ``SWEEP`` (RO): the reset sweep is in progress. Writing 1 to bits 1 and 2 clears them.
+   * - 0x010
+     - ``CTX_BASE_LO``
+     - RW
+     - 0x0
+     - Bits 31:0 of the context table's real page number
+   * - 0x014
+     - ``CTX_BASE_HI``
+     - RW
+     - 0x0
+     - Bits 7:0 hold bits 39:32 of that page number; others read 0
+   * - 0x018
+     - ``HOST_ROOT_LO``
+     - RW
+     - 0x0
+     - Bits 31:0 of the host root table's real page number
+   * - 0x01C
+     - ``HOST_ROOT_HI``
+     - RW
+     - 0x0
+     - Bits 7:0 hold bits 39:32; others read 0
+   * - 0x040
+     - ``CNT_LOOKUP``
+     - RO
+     - 0
+     - L1 requests accepted
+   * - 0x044
+     - ``CNT_HIT``
+     - RO
+     - 0
+     - Lookups that hit (permission faults on a hit included)
+   * - 0x048
+     - ``CNT_MISS``
+     - RO
+     - 0
+     - Lookups that missed
+   * - 0x04C
+     - ``CNT_WALK``
+     - RO
+     - 0
+     - Walks completed
+   * - 0x050
+     - ``CNT_FAULT``
+     - RO
+     - 0
+     - Responses with ``rsp_fault`` set
+   * - 0x054
+     - ``CNT_INV``
+     - RO
+     - 0
+     - Invalidations accepted
+   * - 0x058
+     - ``CNT_WALK_READ``
+     - RO
+     - 0
+     - Walk reads issued
+
+Resets
+------
+
+Each reset port passes through a two-flop synchronizer in its own domain, so a reset takes effect two or three cycles of its clock after the port falls and ends two or three cycles after it rises. Every flop has a synchronous reset or none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+   * - ``axi_aresetn``
+     - Drops the AXI4-Lite transaction in flight, without a response. Registers, counters, translations and walks are kept.
+   * - ``rst_n``
+     - Returns the registers to their reset values, clears the counters and ``fill_out_valid``, aborts walks and drops queued misses and invalidations without responses, then sweeps every entry of the twelve SRAMs and the 1 GB array invalid, which takes 256 cycles. ``STATUS.SWEEP`` is set during the sweep.
+
+No port accepts a transfer while the logic behind it is in reset. ``l1i_req_ready``, ``l1d_req_ready`` and ``walk_rsp_ready`` are low during core reset and the sweep. Every AXI4-Lite ready is low while either domain is in reset. Invalidations that arrive during core reset or the sweep are ignored, which loses nothing because the sweep empties everything. After the sweep the first L1 ready rises in the first cycle that it can.
