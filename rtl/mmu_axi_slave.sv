@@ -1,0 +1,125 @@
+// AXI4-Lite handshake registers of the configuration port.
+module mmu_axi_slave (
+  input  logic        axi_clk,
+  input  logic        axi_reset,        // axi_clk domain, synchronous, active high
+  input  logic        core_reset,       // clk domain, timed over one clk period
+
+  // AXI4-LITE
+  input  logic        axi_awvalid,
+  output logic        axi_awready,
+  input  logic [11:0] axi_awaddr,
+  input  logic        axi_wvalid,
+  output logic        axi_wready,
+  input  logic [31:0] axi_wdata,
+  input  logic [3:0]  axi_wstrb,
+  output logic        axi_bvalid,
+  input  logic        axi_bready,
+  output logic [1:0]  axi_bresp,
+  input  logic        axi_arvalid,
+  output logic        axi_arready,
+  input  logic [11:0] axi_araddr,
+  output logic        axi_rvalid,
+  input  logic        axi_rready,
+  output logic [31:0] axi_rdata,
+  output logic [1:0]  axi_rresp,
+
+  // REGISTER ACCESS
+  output logic        write_request,    // one axi_clk cycle per write
+  output logic [9:0]  write_index,      // word address, held until the next write
+  output logic [31:0] write_data,
+  output logic [3:0]  write_strobe,
+  input  logic        write_error,
+  output logic [9:0]  read_index,       // word address, straight from axi_araddr
+  input  logic [31:0] read_data,
+  input  logic        read_error
+);
+
+  localparam logic [1:0] RESP_OKAY   = 2'b00;
+  localparam logic [1:0] RESP_SLVERR = 2'b10;
+
+  logic unused_byte_offset;
+
+  // Address bits 1:0 are ignored
+  assign unused_byte_offset = ^{axi_awaddr[1:0], axi_araddr[1:0]};
+
+  // WRITE HANDSHAKE
+  logic address_fire;
+  logic data_fire;
+  logic address_held;                   // address taken, data awaited
+  logic data_held;                      // data taken, address awaited
+  logic issue;
+  logic address_held_next;
+  logic data_held_next;
+  logic bvalid_next;
+
+  assign address_fire = axi_awvalid & axi_awready;
+  assign data_fire = axi_wvalid & axi_wready;
+  assign issue = (address_held | address_fire) & (data_held | data_fire);
+  assign address_held_next = (address_held | address_fire) & ~issue;
+  assign data_held_next = (data_held | data_fire) & ~issue;
+  assign bvalid_next = write_request | (axi_bvalid & ~axi_bready);
+
+  // The register block performs the write on the clk edge inside the
+  // request cycle, so the response follows one axi_clk cycle later.
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      address_held <= 1'b0;
+      data_held <= 1'b0;
+      write_request <= 1'b0;
+      axi_bvalid <= 1'b0;
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+    end
+    else begin
+      address_held <= address_held_next;
+      data_held <= data_held_next;
+      write_request <= issue;
+      axi_bvalid <= bvalid_next;
+      // readies stay low through either reset
+      axi_awready <= ~core_reset & ~address_held_next & ~issue & ~bvalid_next;
+      axi_wready <= ~core_reset & ~data_held_next & ~issue & ~bvalid_next;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (address_fire) begin
+      write_index <= axi_awaddr[11:2];
+    end
+    if (data_fire) begin
+      write_data <= axi_wdata;
+      write_strobe <= axi_wstrb;
+    end
+    if (write_request) begin
+      axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+  // READ HANDSHAKE
+  logic read_fire;
+  logic rvalid_next;
+
+  assign read_index = axi_araddr[11:2];
+  assign read_fire = axi_arvalid & axi_arready;
+  assign rvalid_next = read_fire | (axi_rvalid & ~axi_rready);
+
+  always_ff @(posedge axi_clk) begin
+    if (axi_reset) begin
+      axi_rvalid <= 1'b0;
+      axi_arready <= 1'b0;
+    end
+    else begin
+      axi_rvalid <= rvalid_next;
+      axi_arready <= ~core_reset & ~rvalid_next;
+    end
+  end
+
+  // Read data comes from the clk-domain registers as they stand one clk
+  // period before this edge.
+  always_ff @(posedge axi_clk) begin
+    if (read_fire) begin
+      axi_rdata <= read_data;
+      axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+    end
+  end
+
+endmodule
