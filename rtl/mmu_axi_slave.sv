@@ -34,10 +34,9 @@ module mmu_axi_slave (
   input  logic        read_error
 );
 
-  localparam logic [1:0] RESP_OKAY   = 2'b00;
-  localparam logic [1:0] RESP_SLVERR = 2'b10;
-
   logic unused_byte_offset;
+  logic write_failed;                   // SLVERR when set, else OKAY
+  logic read_failed;
 
   // Address bits 1:0 are ignored
   assign unused_byte_offset = ^{axi_awaddr[1:0], axi_araddr[1:0]};
@@ -90,7 +89,7 @@ module mmu_axi_slave (
       write_strobe <= axi_wstrb;
     end
     if (write_request) begin
-      axi_bresp <= write_error ? RESP_SLVERR : RESP_OKAY;
+      write_failed <= write_error;
     end
   end
 
@@ -118,8 +117,12 @@ module mmu_axi_slave (
   always_ff @(posedge axi_clk) begin
     if (read_fire) begin
       axi_rdata <= read_data;
-      axi_rresp <= read_error ? RESP_SLVERR : RESP_OKAY;
+      read_failed <= read_error;
     end
   end
+
+  // RESPONSES
+  assign axi_bresp = {write_failed, 1'b0};
+  assign axi_rresp = {read_failed, 1'b0};
 
 endmodule
