@@ -27,7 +27,7 @@ package mmu_pkg;
     logic        port;     // 0 instruction, 1 data
     logic [3:0]  id;
     logic [39:0] vpn;      // ea[51:12]
-    logic [7:0]  context;
+    logic [7:0]  ctx;
     logic [2:0]  access;
   } request_t;
 
