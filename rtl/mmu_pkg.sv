@@ -44,4 +44,57 @@ package mmu_pkg;
     logic        user;
   } translation_t;
 
+  // ONE WORD OF A LOOKUP ARRAY
+  typedef struct packed {
+    logic [34:0] zero;
+    logic        user;
+    logic        execute;
+    logic        write;
+    logic        read;
+    logic [7:0]  attr;
+    logic [39:0] rpn;
+    logic [31:0] tag;      // upper bits zero for the 64 KB and 2 MB arrays
+    logic [7:0]  ctx;
+    logic        valid;
+  } way_entry_t;
+
+  // TRANSLATION OF A HIT
+  typedef struct packed {
+    logic [39:0] rpn;
+    logic [7:0]  attr;
+    logic        read;
+    logic        write;
+    logic        execute;
+    logic        user;
+  } page_t;
+
+  // OWNER OF A PIPELINE SLOT
+  typedef struct packed {
+    logic l1i;
+    logic l1d;
+    logic replay;
+    logic done;
+    logic probe;      // invalidation read of one set
+    logic clear;      // invalidation write of the ways that a probe matched
+    logic clear_all;  // every way of one set written invalid
+  } slot_grant_t;
+
+  // WORK OF A SLOT IN THE PIPELINE
+  typedef struct packed {
+    logic lookup;
+    logic done;
+    logic probe;
+    logic clear;
+    logic clear_all;
+  } slot_kind_t;
+
+  // PAYLOAD OF A SLOT AS IT MOVES DOWN THE PIPELINE
+  typedef struct packed {
+    request_t    request;
+    logic        write;         // walk answer that refills the arrays
+    logic        use_set;       // set below instead of the request's address
+    logic [7:0]  set;
+    logic        context_only;  // invalidation probe that ignores the tag
+  } slot_t;
+
 endpackage
