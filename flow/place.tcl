@@ -1,0 +1,76 @@
+source flow/setup.tcl
+open_stage 4_chains
+stage_hook place_start
+
+# GLOBAL PLACEMENT
+global_placement -timing_driven -incremental -density $place_density -skip_io
+
+# REPAIR
+estimate_parasitics -placement
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+improve_placement
+check_placement -verbose
+stage_hook place_end
+
+# REPORTS
+estimate_parasitics -placement
+set reports $build/reports
+file mkdir $reports
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_place_setup.rpt
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_place_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_limits.rpt
+report_design_area
+
+set block [ord::get_db_block]
+set cells 0
+set slvt 0
+set cell_area 0.0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] in {CORE_WELLTAP ENDCAP ENDCAP_PRE}} continue
+  if {[string match TAPCELL* [$master getName]]} continue
+  incr cells
+  if {[string match *_SL [$master getName]]} { incr slvt }
+  set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+}
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set summary [dict create \
+  setup_wns_ps [format %.1f [sta::worst_slack -max]] \
+  setup_tns_ps [format %.1f [sta::total_negative_slack -max]] \
+  hold_wns_ps [format %.1f [sta::worst_slack -min]] \
+  cells $cells \
+  cell_area_um2 [format %.1f $cell_area] \
+  slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
+  utilization_pct [format %.1f [expr {100.0 * [rsz::utilization]}]] \
+  die_um [format "%.2f x %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]]
+dict for {key value} $summary { puts "placed $key $value" }
+set channel [open $reports/5_place_summary.txt w]
+dict for {key value} $summary { puts $channel "$key $value" }
+close $channel
+
+# CHECKS
+# The stage fails on an unconstrained endpoint, a constraint that matched
+# nothing, an illegal macro or a supply pin without its net.
+check_setup -unconstrained_endpoints -verbose > $reports/5_place_unconstrained.rpt
+if {[file size $reports/5_place_unconstrained.rpt] > 0} {
+  error "unconstrained endpoints, see $reports/5_place_unconstrained.rpt"
+}
+source flow/check_macros.tcl
+foreach inst [$block getInsts] {
+  foreach pin [$inst getITerms] {
+    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
+      error "[$inst getName]/[[$pin getMTerm] getName] has no supply net"
+    }
+  }
+}
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage 5_place
+write_def $build/5_place.def
+write_verilog $build/5_place.v

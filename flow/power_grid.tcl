@@ -1,0 +1,41 @@
+source flow/setup.tcl
+open_stage 1_floorplan
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# CORE GRID
+# Rails on M1 and M2, straps on M5 and M6 over cells and macros alike, and a
+# coarse mesh on M8 and M9 that carries the block's supply pins on M9.
+define_pdn_grid -name core -pins M9
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 16.0 -offset 2.0
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# The default via arrays between M5 and M8, and M8 and M9, break the deck's
+# cut spacing, so the cut pitches are set by hand.
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# MACRO GRID
+# The SRAMs bring their supplies on M4, which the M5 straps cross.
+define_pdn_grid -name macros -macro -cells {fakeram_256x128 fakeram7_128x64} -halo {1.08 1.08 1.08 1.08}
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+
+# CHECKS
+check_power_grid -net VDD -floorplanning
+check_power_grid -net VSS -floorplanning
+
+stage_hook power_grid_end
+save_stage 2_grid

@@ -1,0 +1,53 @@
+source flow/setup.tcl
+open_stage 2_grid
+
+# SCAN FLOPS
+# Each DFFHQN becomes the SDFH of its size and threshold under its own name,
+# with its enable on scan_en. The scan input stays open until the chains are
+# stitched after the first placement.
+set db [ord::get_db]
+set block [ord::get_db_block]
+set scan_enable [$block findNet scan_en]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {![regsub {^DFFHQN} [[$inst getMaster] getName] SDFH scan_name]} continue
+  set name [$inst getName]
+  set nets [lmap pin {D CLK QN} { [$inst findITerm $pin] getNet }]
+  odb::dbInst_destroy $inst
+  set scan [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+  foreach pin {D CLK QN} net $nets {
+    [$scan findITerm $pin] connect $net
+  }
+  [$scan findITerm SE] connect $scan_enable
+  incr swapped
+}
+puts "$swapped flops swapped to scan flops"
+
+# CLOCK GATE TEST ENABLES
+# Synthesis ties the test enable of the clock gates that it infers low. In
+# shift every gate must pass the clock, so all take scan_en.
+set gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set enable [$inst findITerm SE]
+  if {[$enable getNet] ne $scan_enable} {
+    $enable disconnect
+    $enable connect $scan_enable
+    incr gates
+  }
+}
+puts "$gates clock gate test enables moved to scan_en"
+
+# Tie cells that now drive nothing go.
+foreach inst [$block getInsts] {
+  if {![string match TIE* [[$inst getMaster] getName]]} continue
+  set net [[lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0] getNet]
+  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+    odb::dbInst_destroy $inst
+    if {$net ne "NULL"} { odb::dbNet_destroy $net }
+  }
+}
+
+global_connect
+stage_hook scan_swap_end
+save_stage 3_scan

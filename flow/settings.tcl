@@ -1,0 +1,20 @@
+# FLOORPLAN
+set core_utilization 0.52
+set die_aspect 1.4
+set core_margin 1.08
+set west_strip 40.0
+set macro_halo 1.08
+set small_macro_channel 8.64
+
+# ROUTING
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# TAPS
+set tap_distance 25
+
+# SCAN
+set scan_chains 8
+
+# PLACEMENT
+set place_density 0.62

@@ -1,0 +1,50 @@
+# KIT
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set macro_masters {fakeram_256x128 fakeram7_128x64}
+set build $::env(FLOW_BUILD)
+source flow/settings.tcl
+
+# SLOW CORNER
+foreach vt {LVT RVT SLVT} {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $macro_masters {
+  read_liberty $lib_dir/$macro.lib
+}
+
+# Reads the database of an earlier stage with the functional constraints.
+proc open_stage {name} {
+  read_db $::build/$name.odb
+  read_constraints
+}
+
+# The functional SDC with the scan enable left free, so that shift paths and
+# the enable's own tree are timed and repaired in the flow as well.
+proc read_constraints {} {
+  with_output_to_variable messages { read_sdc constraints/mmu_func.sdc }
+  puts -nonewline $messages
+  if {[regexp {not found|does nothing} $messages]} {
+    error "a constraint of constraints/mmu_func.sdc matches nothing"
+  }
+  unset_case_analysis [get_ports scan_en]
+  source $::platform/setRC.tcl
+  set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
+  set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Runs the tool's own additions to a stage, where the make include names a folder for them.
+proc stage_hook {name} {
+  if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+    uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+  }
+}
+
+proc save_stage {name} {
+  write_db $::build/$name.odb
+}
