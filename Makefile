@@ -48,6 +48,7 @@ $(BUILD)/4_chains.odb: $(BUILD)/3_scan.odb flow/scan_chains.tcl $(FLOW_SETUP)
 $(BUILD)/5_place.odb: $(BUILD)/4_chains.odb flow/place.tcl flow/check_macros.tcl $(FLOW_SETUP)
 	$(call run,$(LAYOUT) flow/place.tcl,5_place)
 	@cat $(BUILD)/reports/5_place_summary.txt
+	@grep -h "GRT-9041" $(LOGS)/5_place.log
 
 $(BUILD)/5_place.def $(BUILD)/5_place.v: $(BUILD)/5_place.odb
 

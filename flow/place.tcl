@@ -24,6 +24,9 @@ report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_place_
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_limits.rpt
 report_design_area
 
+# congestion, from a trial global route that changes nothing
+set routable [check_routability -allow_congestion -report_file $reports/5_place_congestion.rpt]
+
 set block [ord::get_db_block]
 set cells 0
 set slvt 0
@@ -47,7 +50,8 @@ set summary [dict create \
   cell_area_um2 [format %.1f $cell_area] \
   slvt_pct [format %.1f [expr {100.0 * $slvt / $cells}]] \
   utilization_pct [format %.1f [expr {100.0 * [rsz::utilization]}]] \
-  die_um [format "%.2f x %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]]
+  die_um [format "%.2f x %.2f" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]] \
+  routable $routable]
 dict for {key value} $summary { puts "placed $key $value" }
 set channel [open $reports/5_place_summary.txt w]
 dict for {key value} $summary { puts $channel "$key $value" }
