@@ -1,0 +1,59 @@
+// Queue of misses that a recent refill covered, waiting to be looked up again.
+module mmu_replay_queue
+  import mmu_pkg::*;
+#(
+  parameter int DEPTH      = 6,
+  parameter int INDEX_BITS = 3
+) (
+  input  logic              clk,
+  input  logic              reset,
+  input  logic              push,
+  input  request_t          push_request,
+  input  logic              pop,
+  output request_t          head,
+  output logic              waiting,
+  output logic [INDEX_BITS-1:0] count
+);
+
+  request_t              entry [DEPTH];
+  logic [INDEX_BITS-1:0] read_index;
+  logic [INDEX_BITS-1:0] write_index;
+
+  function automatic logic [INDEX_BITS-1:0] next_index(input logic [INDEX_BITS-1:0] index);
+    return (index == INDEX_BITS'(DEPTH - 1)) ? '0 : index + 1'b1;
+  endfunction
+
+  // POINTERS
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read_index  <= '0;
+      write_index <= '0;
+      count       <= '0;
+    end
+    else begin
+      if (push) begin
+        write_index <= next_index(write_index);
+      end
+      if (pop) begin
+        read_index <= next_index(read_index);
+      end
+      if (push && !pop) begin
+        count <= count + 1'b1;
+      end
+      else if (pop && !push) begin
+        count <= count - 1'b1;
+      end
+    end
+  end
+
+  // ENTRIES
+  always_ff @(posedge clk) begin
+    if (push) begin
+      entry[write_index] <= push_request;
+    end
+  end
+
+  assign head    = entry[read_index];
+  assign waiting = count != '0;
+
+endmodule
