@@ -137,18 +137,24 @@ tapcell -distance $tap_distance \
 
 # FILL BUS PINS
 # Each fill_in bit sits straight above its fill_out bit in the west strip,
-# even signals on M5 and odd ones on M7, each on every second track.
-set fill_left [expr {$core_left + 2.0}]
-set m5_first [expr {int(ceil(($fill_left - 0.012) / 0.048))}]
-set m7_first [expr {int(ceil(($fill_left - 0.016) / 0.064))}]
+# even signals on M5 and odd ones on M7, each on every second track. M5 tracks
+# under the supply straps are passed over, so that every bit can run straight.
+set m5_track [expr {int(ceil(($core_left + 2.0 - 0.012) / 0.048))}]
+set m7_track [expr {int(ceil(($core_left + 2.0 - 0.016) / 0.064))}]
+set strap_span [expr {2 * $strap_width + $strap_spacing}]
 for {set index 0} {$index < 552} {incr index} {
   set bit [expr {$index == 0 ? "valid" : "data\[[expr {$index - 1}]\]"}]
   if {$index % 2 == 0} {
     set layer M5
-    set x [expr {0.012 + ($m5_first + $index) * 0.048}]
+    while {fmod(0.012 + $m5_track * 0.048 - $core_left - $strap_offset + 0.036, $strap_pitch) < $strap_span + 0.072} {
+      incr m5_track
+    }
+    set x [expr {0.012 + $m5_track * 0.048}]
+    incr m5_track 2
   } else {
     set layer M7
-    set x [expr {0.016 + ($m7_first + $index - 1) * 0.064}]
+    set x [expr {0.016 + $m7_track * 0.064}]
+    incr m7_track 2
   }
   place_pin -pin_name fill_in_$bit -layer $layer -location [list $x $die_height] -force_to_die_boundary
   place_pin -pin_name fill_out_$bit -layer $layer -location [list $x 0] -force_to_die_boundary
