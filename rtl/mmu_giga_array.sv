@@ -7,7 +7,9 @@ module mmu_giga_array
   input  logic        scan_en,
 
   // C+1 WRITES
+  output logic [3:0]  victim,           // for a walk answer in c
   input  logic        refill,
+  input  logic [3:0]  refill_entry,
   input  logic [7:0]  refill_context,
   input  logic [21:0] refill_tag,       // ea[51:30]
   input  page_t       refill_page,
@@ -30,7 +32,6 @@ module mmu_giga_array
 
   logic        array_clk;
   logic        write_enable;
-  logic [3:0]  victim;
 
   logic [15:0] valid;
   logic [7:0]  entry_context [16];
@@ -62,9 +63,11 @@ module mmu_giga_array
     .clk          (clk),
     .clear_valid  (clear_all),
     .clear_set    (1'b0),
+    .victim_set   (1'b0),
+    .victim       (victim),
     .refill_valid (refill),
     .refill_set   (1'b0),
-    .victim       (victim),
+    .refill_way   (refill_entry),
     .hit_valid    (touch),
     .hit_set      (1'b0),
     .hit_way      (touch_entry)
@@ -74,7 +77,7 @@ module mmu_giga_array
   for (genvar e = 0; e < 16; e++) begin : g_entry
     logic refill_here;
 
-    assign refill_here = refill && victim == 4'(e);
+    assign refill_here = refill && refill_entry == 4'(e);
 
     always_ff @(posedge array_clk) begin
       if (reset || clear_all) begin

@@ -125,6 +125,33 @@ module mmu_lookup_pipe
     end
   end
 
+  // SET INDEX PER ARRAY
+  logic [7:0] entering_set_4k;
+  logic [7:0] entering_set_64k;
+  logic [7:0] entering_set_2m;
+
+  assign entering_set_4k  = entering.use_set ? entering.set : entering.request.vpn[7:0];
+  assign entering_set_64k = entering.use_set ? entering.set : entering.request.vpn[11:4];
+  assign entering_set_2m  = entering.use_set ? entering.set : entering.request.vpn[16:9];
+
+  // REFILL VICTIM
+  // A walk answer takes its victim here, a cycle before its write, to keep
+  // the pseudo-LRU read out of the path to the macro enables.
+  logic [1:0] victim_4k;
+  logic       victim_64k;
+  logic       victim_2m;
+  logic [3:0] victim_1g;
+  logic [3:0] entering_victim;
+
+  always_comb begin
+    case (done_result.size)
+      SIZE_4K:  entering_victim = {2'd0, victim_4k};
+      SIZE_64K: entering_victim = {3'd0, victim_64k};
+      SIZE_2M:  entering_victim = {3'd0, victim_2m};
+      default:  entering_victim = victim_1g;
+    endcase
+  end
+
   assign entering_kind.lookup    = (grant.l1i && l1i_req_valid) || (grant.l1d && l1d_req_valid) || grant.replay;
   assign entering_kind.done      = grant.done && done_valid;
   assign entering_kind.probe     = grant.probe;
@@ -148,9 +175,20 @@ module mmu_lookup_pipe
     end
   end
 
+  logic [7:0] set_4k;
+  logic [7:0] set_64k;
+  logic [7:0] set_2m;
+  logic [3:0] victim1;
+
   always_ff @(posedge clk) begin
     if (entering_kind != '0) begin
-      slot1 <= entering;
+      slot1   <= entering;
+      set_4k  <= entering_set_4k;
+      set_64k <= entering_set_64k;
+      set_2m  <= entering_set_2m;
+    end
+    if (entering_kind.done) begin
+      victim1 <= entering_victim;
     end
     if (kind1 != '0) begin
       slot2 <= slot1;
@@ -186,12 +224,6 @@ module mmu_lookup_pipe
   logic       refill_64k;
   logic       refill_2m;
   logic       refill_1g;
-  logic [7:0] set_4k;
-  logic [7:0] set_64k;
-  logic [7:0] set_2m;
-  logic [1:0] victim_4k;
-  logic       victim_64k;
-  logic       victim_2m;
 
   logic [3:0] match_4k;        // c+2 compare registers, read by a clear slot
   logic [1:0] match_64k;
@@ -208,11 +240,6 @@ module mmu_lookup_pipe
   way_entry_t wdata_2m;
   page_t      refill_page;
 
-  // SET INDEX PER ARRAY
-  assign set_4k  = slot1.use_set ? slot1.set : slot1.request.vpn[7:0];
-  assign set_64k = slot1.use_set ? slot1.set : slot1.request.vpn[11:4];
-  assign set_2m  = slot1.use_set ? slot1.set : slot1.request.vpn[16:9];
-
   // REFILL TARGET
   assign read1      = kind1.lookup || kind1.probe;
   assign refill     = kind1.done && slot1.write;
@@ -223,14 +250,14 @@ module mmu_lookup_pipe
 
   // ENABLES
   for (genvar w = 0; w < 4; w++) begin : g_enable_4k
-    assign we_4k[w] = kind1.clear_all || (refill_4k && victim_4k == 2'(w)) || (kind1.clear && match_4k[w]);
+    assign we_4k[w] = kind1.clear_all || (refill_4k && victim1[1:0] == 2'(w)) || (kind1.clear && match_4k[w]);
     assign ce_4k[w] = read1 || we_4k[w];
   end
 
   for (genvar w = 0; w < 2; w++) begin : g_enable_large
-    assign we_64k[w] = kind1.clear_all || (refill_64k && victim_64k == 1'(w)) || (kind1.clear && match_64k[w]);
+    assign we_64k[w] = kind1.clear_all || (refill_64k && victim1[0] == 1'(w)) || (kind1.clear && match_64k[w]);
     assign ce_64k[w] = read1 || we_64k[w];
-    assign we_2m[w]  = kind1.clear_all || (refill_2m && victim_2m == 1'(w)) || (kind1.clear && match_2m[w]);
+    assign we_2m[w]  = kind1.clear_all || (refill_2m && victim1[0] == 1'(w)) || (kind1.clear && match_2m[w]);
     assign ce_2m[w]  = read1 || we_2m[w];
   end
 
@@ -331,7 +358,9 @@ module mmu_lookup_pipe
     .clk            (clk),
     .reset          (giga_reset),
     .scan_en        (scan_en),
+    .victim         (victim_1g),
     .refill         (refill_1g),
+    .refill_entry   (victim1),
     .refill_context (slot1.request.ctx),
     .refill_tag     (slot1.request.vpn[39:18]),
     .refill_page    (refill_page),
@@ -429,10 +458,12 @@ module mmu_lookup_pipe
   mmu_plru #(.SETS(256), .SET_BITS(8), .WAYS(4), .WAY_BITS(2)) u_plru4k (
     .clk          (clk),
     .clear_valid  (kind1.clear_all),
-    .clear_set    (slot1.set),
+    .clear_set    (set_4k),
+    .victim_set   (done_request.vpn[7:0]),
+    .victim       (victim_4k),
     .refill_valid (refill_4k),
     .refill_set   (set_4k),
-    .victim       (victim_4k),
+    .refill_way   (victim1[1:0]),
     .hit_valid    (touch_4k),
     .hit_set      (slot4.request.vpn[7:0]),
     .hit_way      (way_4k)
@@ -441,10 +472,12 @@ module mmu_lookup_pipe
   mmu_plru #(.SETS(256), .SET_BITS(8), .WAYS(2), .WAY_BITS(1)) u_plru64k (
     .clk          (clk),
     .clear_valid  (kind1.clear_all),
-    .clear_set    (slot1.set),
+    .clear_set    (set_64k),
+    .victim_set   (done_request.vpn[11:4]),
+    .victim       (victim_64k),
     .refill_valid (refill_64k),
     .refill_set   (set_64k),
-    .victim       (victim_64k),
+    .refill_way   (victim1[0]),
     .hit_valid    (touch_64k),
     .hit_set      (slot4.request.vpn[11:4]),
     .hit_way      (way_64k)
@@ -453,10 +486,12 @@ module mmu_lookup_pipe
   mmu_plru #(.SETS(256), .SET_BITS(8), .WAYS(2), .WAY_BITS(1)) u_plru2m (
     .clk          (clk),
     .clear_valid  (kind1.clear_all),
-    .clear_set    (slot1.set),
+    .clear_set    (set_2m),
+    .victim_set   (done_request.vpn[16:9]),
+    .victim       (victim_2m),
     .refill_valid (refill_2m),
     .refill_set   (set_2m),
-    .victim       (victim_2m),
+    .refill_way   (victim1[0]),
     .hit_valid    (touch_2m),
     .hit_set      (slot4.request.vpn[16:9]),
     .hit_way      (way_2m)

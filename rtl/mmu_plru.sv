@@ -11,10 +11,14 @@ module mmu_plru #(
   input  logic                clear_valid,
   input  logic [SET_BITS-1:0] clear_set,
 
+  // VICTIM OF A WALK ANSWER IN C
+  input  logic [SET_BITS-1:0] victim_set,
+  output logic [WAY_BITS-1:0] victim,
+
   // REFILL IN C+1
   input  logic                refill_valid,
   input  logic [SET_BITS-1:0] refill_set,
-  output logic [WAY_BITS-1:0] victim,
+  input  logic [WAY_BITS-1:0] refill_way,
 
   // HIT IN C+4
   input  logic                hit_valid,
@@ -69,12 +73,7 @@ module mmu_plru #(
     return value;
   endfunction
 
-  // VICTIM
-  assign victim = tree_victim(state[refill_set]);
-
-  // UPDATES
-  // A refill in c+1 and an older hit in c+4 can meet in one set. The hit is
-  // applied first so that the refill's way is the most recent one.
+  // UPDATE PATTERNS
   logic [NODES-1:0] hit_mask;
   logic [NODES-1:0] hit_value;
   logic [NODES-1:0] refill_mask;
@@ -82,9 +81,40 @@ module mmu_plru #(
 
   assign hit_mask     = path_mask(hit_way);
   assign hit_value    = path_value(hit_way);
-  assign refill_mask  = path_mask(victim);
-  assign refill_value = path_value(victim);
+  assign refill_mask  = path_mask(refill_way);
+  assign refill_value = path_value(refill_way);
 
+  // VICTIM
+  // The victim is chosen a cycle ahead of the refill and registered with
+  // it. Updates of the same set that land at the end of this cycle are
+  // applied first, so the choice is the one the refill's own cycle would
+  // make.
+  logic [NODES-1:0] victim_state;
+
+  logic [NODES-1:0] victim_read;
+
+  if (SETS > 1) begin : g_read
+    assign victim_read = state[victim_set];
+  end
+  else begin : g_single
+    assign victim_read = state[0];
+  end
+
+  always_comb begin
+    victim_state = victim_read;
+    if (hit_valid && hit_set == victim_set) begin
+      victim_state = (victim_state & ~hit_mask) | hit_value;
+    end
+    if (refill_valid && refill_set == victim_set) begin
+      victim_state = (victim_state & ~refill_mask) | refill_value;
+    end
+  end
+
+  assign victim = tree_victim(victim_state);
+
+  // UPDATES
+  // A refill in c+1 and an older hit in c+4 can meet in one set. The hit is
+  // applied first so that the refill's way is the most recent one.
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic [NODES-1:0] next;
 

@@ -53,7 +53,16 @@ module mmu_replay_queue
     end
   end
 
-  assign head    = entry[read_index];
+  // The index never passes DEPTH - 1, which the loop makes plain.
+  always_comb begin
+    head = entry[0];
+    for (int i = 1; i < DEPTH; i++) begin
+      if (read_index == INDEX_BITS'(i)) begin
+        head = entry[i];
+      end
+    end
+  end
+
   assign waiting = count != '0;
 
 endmodule
