@@ -56,9 +56,7 @@ module mmu_lookup_pipe
   output logic         ev_fault
 );
 
-  // ---------------------------------------------------------------------
   // SLOT REGISTER (C)
-  // ---------------------------------------------------------------------
 
   request_t     replay_head;
   logic [2:0]   replay_count;
@@ -159,7 +157,6 @@ module mmu_lookup_pipe
   assign entering_kind.clear_all = grant.clear_all;
 
   // STAGE REGISTERS
-
   always_ff @(posedge clk) begin
     if (reset) begin
       kind1 <= '0;
