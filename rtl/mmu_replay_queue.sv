@@ -53,6 +53,14 @@ module mmu_replay_queue
     end
   end
 
+  // A lookup is granted only while the queue is empty, and at most six are
+  // then in flight, so the queue never overflows.
+  always_ff @(posedge clk) begin
+    if (!reset) begin
+      assert (!(push && !pop && count == INDEX_BITS'(DEPTH)));
+    end
+  end
+
   // The index never passes DEPTH - 1, which the loop makes plain.
   always_comb begin
     head = entry[0];

@@ -91,6 +91,10 @@ module mmu_slot_arbiter
     end
   end
 
+  always_ff @(posedge clk) begin
+    assert ((grant_next & (grant_next - 1'b1)) == '0);
+  end
+
   assign l1i_req_ready = grant.l1i;
   assign l1d_req_ready = grant.l1d;
   assign done_ready    = grant.done;
