@@ -495,9 +495,14 @@ module mmu_lookup_pipe
   );
 
   // RECENT REFILLS
-  // A refill written after this lookup read the arrays is in c+1 to c+3 or
-  // is being handed over now. Its walker has let go of the page, so a miss
-  // that it covers is looked up again instead of walked.
+  // A refill written after a lookup read the arrays is in c+1 to c+3 when
+  // the lookup reaches c+4, or is handed over in that cycle. Its walker has
+  // let go of the page, so a miss that it covers is looked up again instead
+  // of walked. Each refill is compared a cycle early, against the lookup in
+  // c+3, to keep the compare off the walk unit's heavily loaded outputs in
+  // c+4. The walk unit holds an answer steady from the cycle before its
+  // handshake, so one compare with its outputs covers an answer taken in
+  // this cycle or the next.
   function automatic logic covers(input request_t refill_request, input logic [1:0] refill_size,
                                   input request_t lookup_request);
     logic [39:0] mask;
@@ -511,17 +516,21 @@ module mmu_lookup_pipe
         && ((refill_request.vpn ^ lookup_request.vpn) & mask) == '0;
   endfunction
 
-  logic handover;
+  logic handover_soon;
+  logic covered_soon;
   logic covered;
   logic miss_next;
   logic replay_push;
 
-  assign handover = grant.done && done_valid && done_write;
+  assign handover_soon = done_valid && done_write && (grant.done || grant_next.done);
 
-  assign covered = (kind1.done && slot1.write && covers(slot1.request, result1.size, slot4.request))
-                || (kind2.done && slot2.write && covers(slot2.request, result2.size, slot4.request))
-                || (kind3.done && slot3.write && covers(slot3.request, result3.size, slot4.request))
-                || (handover && covers(done_request, done_result.size, slot4.request));
+  assign covered_soon = (handover_soon && covers(done_request, done_result.size, slot3.request))
+                     || (kind1.done && slot1.write && covers(slot1.request, result1.size, slot3.request))
+                     || (kind2.done && slot2.write && covers(slot2.request, result2.size, slot3.request));
+
+  always_ff @(posedge clk) begin
+    covered <= covered_soon;
+  end
 
   assign miss_next   = lookup_miss && !covered;
   assign replay_push = lookup_miss && covered;
