@@ -272,7 +272,7 @@ module mmu_lookup_pipe
     way_entry_t entry;
     entry         = '0;
     entry.valid   = enable;
-    entry.ctx = enable ? ctx : '0;
+    entry.ctx     = enable ? ctx : '0;
     entry.tag     = enable ? tag : '0;
     entry.rpn     = enable ? page.rpn : '0;
     entry.attr    = enable ? page.attr : '0;
@@ -289,7 +289,7 @@ module mmu_lookup_pipe
 
   // C+2: WAYS
 
-  logic     compare2;
+  logic        compare2;
   page_t [3:0] page_4k;
   page_t [1:0] page_64k;
   page_t [1:0] page_2m;
@@ -297,51 +297,115 @@ module mmu_lookup_pipe
   assign compare2 = kind2.lookup || kind2.probe;
 
   mmu_tlb_way #(.TAG_BITS(32)) u_tlb4k_way0 (
-    .clk (clk), .ce (ce_4k[0]), .we (we_4k[0]), .addr (set_4k), .wdata (wdata_4k),
-    .compare (compare2), .tag (slot2.request.vpn[39:8]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_4k[0]), .page (page_4k[0])
+    .clk          (clk),
+    .ce           (ce_4k[0]),
+    .we           (we_4k[0]),
+    .addr         (set_4k),
+    .wdata        (wdata_4k),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:8]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_4k[0]),
+    .page         (page_4k[0])
   );
 
   mmu_tlb_way #(.TAG_BITS(32)) u_tlb4k_way1 (
-    .clk (clk), .ce (ce_4k[1]), .we (we_4k[1]), .addr (set_4k), .wdata (wdata_4k),
-    .compare (compare2), .tag (slot2.request.vpn[39:8]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_4k[1]), .page (page_4k[1])
+    .clk          (clk),
+    .ce           (ce_4k[1]),
+    .we           (we_4k[1]),
+    .addr         (set_4k),
+    .wdata        (wdata_4k),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:8]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_4k[1]),
+    .page         (page_4k[1])
   );
 
   mmu_tlb_way #(.TAG_BITS(32)) u_tlb4k_way2 (
-    .clk (clk), .ce (ce_4k[2]), .we (we_4k[2]), .addr (set_4k), .wdata (wdata_4k),
-    .compare (compare2), .tag (slot2.request.vpn[39:8]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_4k[2]), .page (page_4k[2])
+    .clk          (clk),
+    .ce           (ce_4k[2]),
+    .we           (we_4k[2]),
+    .addr         (set_4k),
+    .wdata        (wdata_4k),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:8]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_4k[2]),
+    .page         (page_4k[2])
   );
 
   mmu_tlb_way #(.TAG_BITS(32)) u_tlb4k_way3 (
-    .clk (clk), .ce (ce_4k[3]), .we (we_4k[3]), .addr (set_4k), .wdata (wdata_4k),
-    .compare (compare2), .tag (slot2.request.vpn[39:8]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_4k[3]), .page (page_4k[3])
+    .clk          (clk),
+    .ce           (ce_4k[3]),
+    .we           (we_4k[3]),
+    .addr         (set_4k),
+    .wdata        (wdata_4k),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:8]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_4k[3]),
+    .page         (page_4k[3])
   );
 
   mmu_tlb_way #(.TAG_BITS(28)) u_tlb64k_way0 (
-    .clk (clk), .ce (ce_64k[0]), .we (we_64k[0]), .addr (set_64k), .wdata (wdata_64k),
-    .compare (compare2), .tag (slot2.request.vpn[39:12]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_64k[0]), .page (page_64k[0])
+    .clk          (clk),
+    .ce           (ce_64k[0]),
+    .we           (we_64k[0]),
+    .addr         (set_64k),
+    .wdata        (wdata_64k),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:12]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_64k[0]),
+    .page         (page_64k[0])
   );
 
   mmu_tlb_way #(.TAG_BITS(28)) u_tlb64k_way1 (
-    .clk (clk), .ce (ce_64k[1]), .we (we_64k[1]), .addr (set_64k), .wdata (wdata_64k),
-    .compare (compare2), .tag (slot2.request.vpn[39:12]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_64k[1]), .page (page_64k[1])
+    .clk          (clk),
+    .ce           (ce_64k[1]),
+    .we           (we_64k[1]),
+    .addr         (set_64k),
+    .wdata        (wdata_64k),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:12]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_64k[1]),
+    .page         (page_64k[1])
   );
 
   mmu_tlb_way #(.TAG_BITS(23)) u_tlb2m_way0 (
-    .clk (clk), .ce (ce_2m[0]), .we (we_2m[0]), .addr (set_2m), .wdata (wdata_2m),
-    .compare (compare2), .tag (slot2.request.vpn[39:17]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_2m[0]), .page (page_2m[0])
+    .clk          (clk),
+    .ce           (ce_2m[0]),
+    .we           (we_2m[0]),
+    .addr         (set_2m),
+    .wdata        (wdata_2m),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:17]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_2m[0]),
+    .page         (page_2m[0])
   );
 
   mmu_tlb_way #(.TAG_BITS(23)) u_tlb2m_way1 (
-    .clk (clk), .ce (ce_2m[1]), .we (we_2m[1]), .addr (set_2m), .wdata (wdata_2m),
-    .compare (compare2), .tag (slot2.request.vpn[39:17]), .ctx (slot2.request.ctx),
-    .context_only (slot2.context_only), .hit (match_2m[1]), .page (page_2m[1])
+    .clk          (clk),
+    .ce           (ce_2m[1]),
+    .we           (we_2m[1]),
+    .addr         (set_2m),
+    .wdata        (wdata_2m),
+    .compare      (compare2),
+    .tag          (slot2.request.vpn[39:17]),
+    .ctx          (slot2.request.ctx),
+    .context_only (slot2.context_only),
+    .hit          (match_2m[1]),
+    .page         (page_2m[1])
   );
 
   // 1 GB ARRAY
@@ -390,15 +454,30 @@ module mmu_lookup_pipe
   page_t      select_1g;
 
   mmu_way_select #(.WAYS(4), .WAY_BITS(2)) u_select4k (
-    .clk (clk), .way_hit (match_4k), .way_page (page_4k), .hit (hit_4k), .way (way_4k), .page (select_4k)
+    .clk      (clk),
+    .way_hit  (match_4k),
+    .way_page (page_4k),
+    .hit      (hit_4k),
+    .way      (way_4k),
+    .page     (select_4k)
   );
 
   mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select64k (
-    .clk (clk), .way_hit (match_64k), .way_page (page_64k), .hit (hit_64k), .way (way_64k), .page (select_64k)
+    .clk      (clk),
+    .way_hit  (match_64k),
+    .way_page (page_64k),
+    .hit      (hit_64k),
+    .way      (way_64k),
+    .page     (select_64k)
   );
 
   mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select2m (
-    .clk (clk), .way_hit (match_2m), .way_page (page_2m), .hit (hit_2m), .way (way_2m), .page (select_2m)
+    .clk      (clk),
+    .way_hit  (match_2m),
+    .way_page (page_2m),
+    .hit      (hit_2m),
+    .way      (way_2m),
+    .page     (select_2m)
   );
 
   // The 1 GB array selects in c+2, so its result waits here one cycle.
