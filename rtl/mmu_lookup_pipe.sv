@@ -582,8 +582,8 @@ module mmu_lookup_pipe
   // c+4. The walk unit holds an answer steady from the cycle before its
   // handshake, so one compare with its outputs covers an answer taken in
   // this cycle or the next.
-  function automatic logic covers(input request_t refill_request, input logic [1:0] refill_size,
-                                  input request_t lookup_request);
+  function automatic logic covers(input logic [39:0] refill_vpn, input logic [7:0] refill_ctx,
+                                  input logic [1:0] refill_size, input logic [39:0] vpn, input logic [7:0] ctx);
     logic [39:0] mask;
     case (refill_size)
       SIZE_4K:  mask = {40{1'b1}};
@@ -591,21 +591,27 @@ module mmu_lookup_pipe
       SIZE_2M:  mask = {{31{1'b1}}, 9'd0};
       default:  mask = {{22{1'b1}}, 18'd0};
     endcase
-    return refill_request.ctx == lookup_request.ctx
-        && ((refill_request.vpn ^ lookup_request.vpn) & mask) == '0;
+    return refill_ctx == ctx && ((refill_vpn ^ vpn) & mask) == '0;
   endfunction
 
-  logic handover_soon;
-  logic covered_soon;
-  logic covered;
-  logic miss_next;
-  logic replay_push;
+  logic [39:0] vpn3;             // lookup in c+3
+  logic [7:0]  ctx3;
+  logic        handover_soon;
+  logic        refill2;
+  logic        covered_soon;
+  logic        covered;
+  logic        miss_next;
+  logic        replay_push;
 
+  assign vpn3          = slot3.request.vpn;
+  assign ctx3          = slot3.request.ctx;
   assign handover_soon = done_valid && done_write && (grant.done || grant_next.done);
 
-  assign covered_soon = (handover_soon && covers(done_request, done_result.size, slot3.request))
-                     || (kind1.done && slot1.write && covers(slot1.request, result1.size, slot3.request))
-                     || (kind2.done && slot2.write && covers(slot2.request, result2.size, slot3.request));
+  assign refill2 = kind2.done && slot2.write;
+
+  assign covered_soon = (handover_soon && covers(done_request.vpn, done_request.ctx, done_result.size, vpn3, ctx3))
+                     || (refill && covers(slot1.request.vpn, slot1.request.ctx, result1.size, vpn3, ctx3))
+                     || (refill2 && covers(slot2.request.vpn, slot2.request.ctx, result2.size, vpn3, ctx3));
 
   always_ff @(posedge clk) begin
     covered <= covered_soon;
