@@ -1,0 +1,733 @@
+Design plan
+===========
+
+The ``mmu`` block is the second-level address translation unit of one server core, and each of the chip's 64 cores carries one. The instruction and data L1 TLBs send it their misses. It probes three SRAM arrays and a small array in flops in a five-stage pipeline, answers hits five cycles after acceptance, and hands what misses to a pool of table walkers that read translation tables from the L2. The hypervisor and the operating system reach it through broadcast invalidations and through AXI4-Lite registers. The block also carries one register stage of the core's 552-bit L2-to-L1 fill bus, which crosses it from north to south and has nothing to do with translation.
+
+We build it flat, as one level named ``mmu``, on ASAP7 at 800 MHz. It holds about 50,000 placed cells and twelve SRAM macros. What is seen at the ports and registers is specified in doc/interface.rst, and this plan does not repeat it. The B1 stepping is an ECO on the routed A0 database and is covered at the end.
+
+Units
+-----
+
+The RTL has three units, each with its own owner and files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Top module
+     - Contents
+   * - Pipeline
+     - ``mmu`` (the top)
+     - L1 ports and slot arbitration, the lookup pipeline from c to c+5, per-way compare, way select, size-priority merge, permission check, response registers, the 1 GB array, pseudo-LRU state, the invalidation queue and its sweeps, the reset sweep, refill writes, the recent-refill check with replay, and the miss hand-off
+   * - Walk unit
+     - ``mmu_walk_unit``
+     - The miss queue with its waiters, ``WALKERS`` walkers (context read, native and nested radix, hashed), the walk-port arbiter, the walk cache and the guest-to-host cache
+   * - Periphery
+     - ``mmu_axi_slave``, ``mmu_regs``, ``mmu_fill_stage``, ``mmu_reset_sync``, ``mmu_clock_gate``, ``mmu_sram_256x128``, ``mmu_sram_128x64``
+     - AXI4-Lite handshake on ``axi_clk``, registers and counters on ``clk``, the fill-bus stage, the reset synchronizers, and the wrappers of the clock gate and the two SRAMs
+
+Shared types (``request_t``, ``translation_t``, page sizes and fault codes) are in ``mmu_pkg``. ``WALKERS`` is the one sizing parameter, planned at 4 and accepted from 3 to 6.
+
+Pipeline and walk unit
+~~~~~~~~~~~~~~~~~~~~~~
+
+The pipeline sends every lookup that misses everywhere, and that no recent refill covers, to the walk unit. The walk unit answers each miss through a pipeline slot of its own. Directions below are those of the walk unit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Meaning
+   * - ``miss_free[4:0]``
+     - out
+     - Free miss-queue entries (16 in all), from a flop. The pipeline reserves one before it accepts a lookup.
+   * - ``miss_valid``, ``miss_request``
+     - in
+     - One cycle per miss, with its port, id, page, context and access
+   * - ``done_valid``, ``done_ready``
+     - out, in
+     - Handshake for an answer. ``done_ready`` is a registered slot grant, and a handshake in cycle t puts the answer into the pipeline's c+1 stage in t+1.
+   * - ``done_request``, ``done_result``
+     - out
+     - The miss being answered, and the walk's translation or walk fault (codes 1, 3, 4, 5, 6)
+   * - ``done_write``
+     - out
+     - Write ``done_result`` into the arrays in this slot. It is set only for the walk's own miss, on success, when no invalidation came during the walk.
+   * - ``inv_accept``, ``inv_kind``, ``inv_context``, ``inv_vpn``
+     - in
+     - Invalidations as the pipeline accepts them, already qualified by reset and the sweep
+   * - ``ctx_base``, ``host_root``
+     - in
+     - Configuration from the register block
+   * - ``sweep_busy``
+     - in
+     - The reset sweep is running. ``walk_rsp_ready`` is low.
+   * - ``walk_*``
+     - both
+     - The walk port, wired straight to the block's ports
+   * - ``ev_walk_done``, ``ev_walk_read``, ``ev_walk_error``
+     - out
+     - One-cycle pulses for the counters and status
+
+The pipeline owns three rules at this boundary:
+
+- It checks the refills of the last four cycles before it sends a miss, and replays a covered miss through the pipeline instead.
+- It applies the waiter's own permission check at c+4 when ``done_result`` carries no fault, exactly as for a hit.
+- In the done slot's c+1 it writes the arrays when ``done_write`` is set (array by size, set from the page, way by the probe or the pseudo-LRU victim), and counts that write as a refill for the recent-refill check.
+
+Periphery
+~~~~~~~~~
+
+The register block gives the pipeline and the walk unit ``ctx_base[39:0]`` and ``host_root[39:0]``, and takes event pulses (lookup, hit, miss, walk done, fault, invalidation, walk read) and status pulses (invalidation overflow, walk error) in the ``clk`` domain. The AXI slave talks to the register block over a request and response pair between ``axi_clk`` and ``clk``. The two clocks are synchronous, so this pair has no synchronizer and is timed over one ``clk`` period.
+
+The fill stage stands alone between ``fill_in_*`` and ``fill_out_*``. The SRAM wrappers present a plain single-port interface (``ce``, ``we``, ``addr``, ``wdata``, ``rdata``), with read data in the cycle after ``ce`` and unknown after a cycle without it. The clock-gate wrapper takes an enable that already includes its unit's reset, and a test enable.
+
+Lookup pipeline
+---------------
+
+One lookup enters per cycle. It comes from either L1 port, a replay, a walk answer or an invalidation. A request accepted in cycle c has its response on its port in cycle c+5.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Work
+     - Place
+   * - c
+     - Port handshake on the registered grant, request register
+     - South strip at the L1 pins
+   * - c+1
+     - Set index per array, macro address, enables and write data, refill write
+     - South strip up the channels to the macros' address pins
+   * - c+2
+     - Macro read, per-way tag compare, 1 GB compare
+     - Channels of the band
+   * - c+3
+     - Per-array priority way select and hit
+     - South mouths of the channels
+   * - c+4
+     - Size-priority merge, permission check, fault code, pseudo-LRU update
+     - South strip under the 4 KB and 64 KB channels
+   * - c+5
+     - Response register drives the port
+     - South strip at the L1 pins
+
+The slot for cycle c+1 is granted at the end of cycle c-1, from registered requests and a round-robin token that favours the port left waiting. The L1 readies are those registered grants. Because of that, an accepted request always owns the next slot, at most one ready is high in a cycle, and no ready depends on an input of the same cycle. Both readies are low in the cycle before a slot that a walk answer, a replay or an invalidation has claimed. A same-cycle valid-to-ready path would have had only 1,250 - 500 - 500 - 40 = 210 ps, and two readies high together would have pushed one lookup to c+6.
+
+A refill is written in its own c+1 slot, so a probe that reads in the next cycle sees it. A probe that read earlier and missed checks the walkers and the refills of the last four cycles before it takes a walker, and is replayed if one covers its page. That loop between a refill and the next probe of its page cannot take another stage. A walker keeps its page until its refill has entered c+1.
+
+Within one array the way select is priority-encoded and takes the lowest hitting way, so two ways that hold one page never OR their entries. Across sizes A0 returns the larger page. The merge keeps room, and a spare place on its scan chain, for the B1 change (see ECO below).
+
+Invalidations queue in order, eight deep, and an overflow becomes one invalidate-all. While any invalidation is queued or in progress both L1 readies are low, so every lookup accepted afterwards sees it. A walk in flight at an invalidation is not restarted, because a stream of invalidations would otherwise starve every long nested walk. It finishes, answers its own miss and its waiters, and writes nothing into the arrays or the two caches. Invalidations also clear the walk cache and the guest-to-host cache as doc/interface.rst gives.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Array
+     - Entries
+     - Storage
+     - Instances
+   * - 4 KB pages
+     - 4 ways x 256 sets
+     - 4 x ``fakeram_256x128``
+     - ``u_tlb4k_way0`` to ``u_tlb4k_way3``
+   * - 64 KB pages
+     - 2 ways x 256 sets
+     - 2 x ``fakeram_256x128``
+     - ``u_tlb64k_way0``, ``u_tlb64k_way1``
+   * - 2 MB pages
+     - 2 ways x 256 sets
+     - 2 x ``fakeram_256x128``
+     - ``u_tlb2m_way0``, ``u_tlb2m_way1``
+   * - 1 GB pages
+     - 16, fully associative
+     - flops
+     -
+   * - Walk cache
+     - 128, direct mapped, 128 bits
+     - 2 x ``fakeram7_128x64`` side by side, valid bits in flops
+     - in the walk unit
+   * - Guest-to-host cache
+     - 128, direct mapped, 128 bits
+     - 2 x ``fakeram7_128x64`` side by side, valid bits in flops
+     - in the walk unit
+
+The floorplan finds each large macro by the array and way in its instance name, so those names must keep both. Every macro sits behind its wrapper. The kit ships Liberty but no Verilog model for ``fakeram7_128x64``, so the project writes models of both macros in tb/models. Both macros' Liberty is typical only, so their cells carry a 10% derate in every timing mode.
+
+Figures from the kit that this plan uses:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``fakeram_256x128``
+     - ``fakeram7_128x64``
+   * - Size (LEF)
+     - 16.72 x 84.0 um
+     - 16.72 x 21.6 um
+   * - Area (LEF)
+     - 1,404.48 um2
+     - 361.15 um2
+   * - Signal pins, all on the west edge on M4
+     - 267 at 0.288 um pitch
+     - 138 at 0.144 um pitch
+   * - Clock to output (Liberty, with 10% derate)
+     - 218 ps, 240 ps
+     - 218 ps, 240 ps
+   * - Setup and hold of inputs (Liberty, with 10% derate)
+     - 50 ps, 55 ps
+     - 50 ps, 55 ps
+   * - Clock pin capacitance
+     - 25 fF
+     - 25 fF
+
+The budgets below round the clock-to-output time up to 220 ps, or 242 ps derated. Note that the Liberty area (1,375.9 and 344.0 um2) is smaller than the LEF's. Every area in this plan uses the LEF.
+
+On both macros the read data pins fill the southern part of the pin edge (up to y = 36.6 um on the large macro), the write data lie above them, and the address, ``we_in``, ``ce_in`` and ``clk`` pins are in the northern 6 um. Read data therefore leave a channel at its south end toward the merge, while the address and the clock enter near its north end.
+
+Translation
+-----------
+
+Radix walks follow "When Your LLM Trips the MMU", Part I ("The Foundations Nobody Revisits"), section "Virtual memory is not an abstraction. It is a machine.": the address is split into one index field per level above the 12-bit page offset, and each level is a dependent read from the root down. We walk four levels, with a 13-bit root index (``ea[51:39]``) and 9 bits for each level below. Page sizes follow Part III ("The Memory Hierarchy Nobody Draws on the Whiteboard"), section "The page-size question and why it matters more than you think": a 4 KB base page with 64 KB and 2 MB pages. The specification adds a 1 GB page.
+
+- A leaf at level 3 maps 1 GB, at level 2 maps 2 MB, and at level 1 maps 4 KB, or the aligned 64 KB run of 16 entries when its size bit is set.
+- A context table in memory gives each context its mode (radix or hashed), its guest root, and its hash table and page size.
+- In nested radix mode every guest-real table pointer, the root and the final page are translated through the host's four-level tables. A walk makes at most 25 reads (the context entry, four guest entries and five host walks of four reads). The walk cache and the guest-to-host cache cut that down.
+- In hashed mode the walker hashes the segment ID, the page index and the context's page size into a primary group of eight entries in two lines, reads both lines, and tries the secondary group on a miss.
+
+Each walker owns one miss and has at most one read outstanding, tagged with its number, so the L2 may answer in any order. A miss to a page that a walker is already walking waits for that walk. The formats, the hash and the fault codes are in doc/interface.rst.
+
+Clocks and resets
+-----------------
+
+``clk`` runs at 1.25 ns. ``axi_clk`` is made by the core's clock unit by dividing ``clk`` by two, so its rising edges coincide with every other rising edge of ``clk``. The two are one synchronous, related pair. The constraints declare both at their ports in phase, time the AXI4-Lite ports against ``axi_clk`` itself, and time paths between the clocks over one ``clk`` period. Only the AXI4-Lite handshake registers are on ``axi_clk``. Configuration registers and counters are on ``clk``.
+
+Each reset port goes through a two-flop synchronizer behind ``mmu_reset_sync`` in its own domain, and then through a short pipeline of replicated reset registers, one per unit, so that no reset net has to reach every flop in one cycle. No flop has an asynchronous reset, because no ASAP7 scan flop has one. The port-to-first-stage wires are bounded at one period of their clock and have no hold check.
+
+What a reset of one domain alone does (doc/interface.rst gives the full statement):
+
+- ``axi_aresetn`` drops the AXI4-Lite transaction in flight and keeps every register, counter, translation and walk.
+- ``rst_n`` returns the registers to their reset values, clears counters and ``fill_out_valid``, aborts walks, drops queued misses and invalidations, and starts a 256-cycle sweep that makes every entry of the twelve macros and the 1 GB array invalid.
+- While the logic behind a port is in reset or in the sweep, the port accepts nothing. The L1 and walk-response readies are low, every AXI4-Lite ready is low while either domain is in reset, and invalidations are ignored, which loses nothing because the sweep clears everything.
+
+Every unit clock gate ORs its unit's synchronous reset into its functional enable. A reset therefore reaches flops behind a gate that would otherwise stay closed, such as the counters after ``rst_n`` alone, or a walker whose busy flop is unknown at power-on.
+
+A synchronous reset erases the record of walk reads in flight. ``rst_n`` must therefore be asserted only together with the reset of the L2's walk-read interface, so that no walk response crosses a core reset and is taken for the answer to a later read with the same id. The integration notes state this rule, and doc/interface.rst repeats it at the walk port.
+
+Modes and scan
+--------------
+
+The block has two modes, each with its own constraints:
+
+- ``func``: ``scan_en`` is held at 0, ``clk`` runs at 1.25 ns and ``axi_clk`` at 2.5 ns.
+- ``shift``: ``scan_en`` is held at 1 and the tester runs both clocks at 10 ns in phase. Every port has 30% of the period (3 ns) outside.
+
+Scan flops (``SDFH``) replace the plain flops after the floorplan, and eight chains from ``scan_in[i]`` to ``scan_out[i]`` are stitched by location after global placement. We expect about 8,000 flops, so a chain holds about 1,000 and the 5% limit allows about 50 flops between the longest and the shortest chain. We stitch them to within a few flops, so the two flops that B1 adds cannot break the limit. The first synthesis sets the real count.
+
+- A chain that passes from the ``clk`` tree to the ``axi_clk`` tree, or back, gets a lockup latch at the crossing. The ``axi_clk`` flops (about 150, in the upper third of the west strip) are kept together at the end of one chain, so that chain crosses once.
+- ``scan_en`` is the test enable of every clock gate, so every gate is open during shift and every chain shifts on every edge.
+- The macros are on no chain.
+- Clock gating is used throughout. Unit-level gates behind ``mmu_clock_gate`` serve each walker, the fill stage, the counters and the 1 GB array, and synthesis infers register-level gates.
+
+A scan shift simulation through every chain is one of the project's own checks.
+
+Floorplan
+---------
+
+Macro area
+~~~~~~~~~~
+
+From the LEF sizes:
+
+- 8 x 16.72 x 84.0 um = 8 x 1,404.48 um2 = 11,235.8 um2
+- 4 x 16.72 x 21.6 um = 4 x 361.15 um2 = 1,444.6 um2
+- total 12,680.4 um2, of which the eight large macros take a width of 8 x 16.72 = 133.76 um
+
+Core outline
+~~~~~~~~~~~~
+
+The starting utilization counts standard cells (after scan) and macros over the core area, so the core area A and its width W and height H at 1.4 to 1 are
+
+- A = (S + 12,680.4 um2) / 0.52, for a standard-cell area S,
+- W = sqrt(1.4 A), H = sqrt(A / 1.4).
+
+We expect S between 8,000 and 10,000 um2. The first synthesis replaces the estimate of S, and with it every figure in the table below, and the floorplan script computes the outline from the netlist in the same way.
+
+.. list-table::
+   :header-rows: 1
+
+   * - S (estimate)
+     - Core area
+     - W x H
+     - Channel
+     - North and south strips
+     - Middle third
+   * - 8,000 um2
+     - 39,770 um2
+     - 236.0 x 168.5 um
+     - 15.55 um
+     - 42.3 um
+     - 56.2 to 112.4 um
+   * - 9,000 um2
+     - 41,693 um2
+     - 241.6 x 172.6 um
+     - 16.96 um
+     - 44.3 um
+     - 57.5 to 115.0 um
+   * - 10,000 um2
+     - 43,616 um2
+     - 247.1 x 176.5 um
+     - 18.34 um
+     - 46.3 um
+     - 58.8 to 117.7 um
+
+The script rounds the height to whole rows (0.27 um) and the width to whole sites (0.054 um), and the die adds a margin of 1.08 um on every side.
+
+Band and strips
+~~~~~~~~~~~~~~~
+
+Two 84 um macros cannot stand one above the other in a 168.5 um core with room for anything else, so the eight large macros form one band across the middle of the height, east of a west strip 40 um wide.
+
+- The band holds four facing pairs. In each pair the west macro is mirrored (MY) and the east one is R0, so both pin edges face the channel between them, and the backs of neighbouring pairs abut. The band runs to the east edge of the core, so the channel width is (W - 40 - 133.76) / 4, which is 15.55 um in the smallest core. From west to east the channels serve 4 KB ways 0 and 1, 4 KB ways 2 and 3, 64 KB ways 0 and 1, and 2 MB ways 0 and 1.
+- Each channel holds the two ways' compare logic and the c+2 registers, with rows kept 1.08 um from the macro edges. That leaves 13.4 um of rows, or about 1,100 um2 per channel, of which we expect the compare, the registers and the hold buffers of the macro inputs to use about 150 um2. The channels are limited by routing and pin access, not by area.
+- The south strip under the band holds the L1 port registers, arbitration, the merge, the pseudo-LRU state and the 1 GB array. The L1 pins sit on the south edge under the first three pairs.
+- The north strip above the band holds the walkers, the walk port, the miss queue and the four small macros in two facing pairs (8.64 um channels) at the east end of the north edge. The walk port pins lie west of them.
+- The west strip carries the fill bus as a straight north-south corridor on M5 and M7, with its register stage in the middle third of the height, and the west-edge logic (AXI4-Lite, registers and counters, invalidation queue).
+
+Vertical tracks through one channel in the smallest core, against the most that could cross its middle (both macros' read data, write data, address and enables, if all their logic stood at one end):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Tracks in 15.55 um
+     - Usable
+   * - M3 (0.036 um pitch)
+     - 432
+     - 216, half left to the cells' own wiring
+   * - M5 (0.048 um)
+     - 324
+     - 304, after the power straps
+   * - M7 (0.064 um)
+     - 243
+     - 235, after the grid's via landings
+   * - Total
+     - 999
+     - 755, against at most 2 x (93 + 93 + 8 + 2) = 392 signals
+
+That is about 52% in the worst arrangement. The pins themselves are the harder part: the 93 used read pins of each macro leave on M4 at 0.288 um pitch from both sides of one channel, so pin access is where we expect the first routing trouble. The first placement's congestion map and the router's pin-access result settle it.
+
+Pins
+~~~~
+
+Pin counts from the port list of ``mmu``, by edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Group
+     - In
+     - Out
+     - Pins
+   * - North
+     - Walk port
+     - 518
+     - 51
+     - 569
+   * - North
+     - Fill bus in
+     - 552
+     - 0
+     - 552
+   * - South
+     - Instruction L1
+     - 68
+     - 60
+     - 128
+   * - South
+     - Data L1
+     - 68
+     - 60
+     - 128
+   * - South
+     - Fill bus out
+     - 0
+     - 552
+     - 552
+   * - West
+     - Clocks and resets
+     - 4
+     - 0
+     - 4
+   * - West
+     - Scan
+     - 9
+     - 8
+     - 17
+   * - West
+     - Invalidations
+     - 51
+     - 0
+     - 51
+   * - West
+     - AXI4-Lite
+     - 65
+     - 41
+     - 106
+   * - East
+     - none
+     -
+     -
+     - 0
+
+That is 1,121 pins on the north edge, 808 on the south edge and 178 on the west edge, 2,107 in all. North and south pins use the vertical layers (M5 at 0.048 um, M7 at 0.064 um), west pins the horizontal ones (M4 at 0.048 um, M6 at 0.064 um). We keep at least two tracks between pins, the pin placer's own default, so that every pin has room for its via.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Span in the smallest core
+     - Pitch available
+     - Need at two tracks
+   * - Fill bus, north and south
+     - 40 um west strip
+     - 0.072 um
+     - 53.0 um on M5 alone, so split: 276 on M5 (26.5 um) and 276 on M7 (35.3 um)
+   * - Walk port
+     - 110.8 um, from the west strip to the small macros
+     - 0.195 um (4.1 M5 tracks)
+     - 54.6 um
+   * - L1 ports
+     - 145.0 um, under the first three pairs
+     - 0.566 um (11.8 M5 tracks)
+     - 24.6 um
+   * - Invalidations
+     - lower third of the west edge, 56.2 um
+     - 1.10 um
+     - 4.9 um
+   * - Clocks, resets, scan
+     - middle third, 56.2 um
+     - 2.7 um
+     - 2.0 um
+   * - AXI4-Lite
+     - upper third, 56.2 um
+     - 0.53 um (11 M4 tracks)
+     - 10.2 um
+
+Only the fill bus is short of room. Its 552 pins cannot stand in 40 um on M5 alone, so even bits go on M5 and odd bits on M7, each layer at two tracks. Each ``fill_in`` bit sits straight above its ``fill_out`` bit, and the corridor between them is straight on the same layers.
+
+Timing budgets
+--------------
+
+Every budget is for setup at SS (0.63 V, 100 C). The clock period is 1,250 ps (``axi_clk`` 2,500 ps) and the setup uncertainty 40 ps. Port delays are the specification's, counted from the mean clock arrival at the port registers. For flops we take the ASAP7 LVT scan flop (``SDFHx1``) at 20 to 40 ps of slew and 3 to 6 fF, which gives about 85 ps from clock to output and 30 ps of setup. The macros carry their 10% derate (242 ps from clock to output, 55 ps setup). The last column takes the 5% derate of the data path off what is left.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Period
+     - Outside
+     - Start
+     - End
+     - Left
+     - At 5% derate
+   * - c: L1 inputs to request register
+     - 1,250
+     - 500
+     - 0
+     - 30
+     - 680
+     - 648
+   * - c+1: request register to macro inputs
+     - 1,250
+     - 0
+     - 85
+     - 55
+     - 1,070
+     - 1,019
+   * - c+1: walk answer register to macro write data
+     - 1,250
+     - 0
+     - 85
+     - 55
+     - 1,070
+     - 1,019
+   * - c+2: macro outputs to compare register
+     - 1,250
+     - 0
+     - 242
+     - 30
+     - 938
+     - 893
+   * - c+3, c+4, slot grant, walkers: flop to flop
+     - 1,250
+     - 0
+     - 85
+     - 30
+     - 1,095
+     - 1,043
+   * - c+5: response register to L1 outputs
+     - 1,250
+     - 500
+     - 85
+     - 0
+     - 625
+     - 595
+   * - Walk port inputs
+     - 1,250
+     - 680
+     - 0
+     - 30
+     - 500
+     - 476
+   * - Walk port outputs
+     - 1,250
+     - 680
+     - 85
+     - 0
+     - 445
+     - 424
+   * - Invalidation inputs
+     - 1,250
+     - 560
+     - 0
+     - 30
+     - 620
+     - 590
+   * - Fill bus in to fill register
+     - 1,250
+     - 625
+     - 0
+     - 30
+     - 555
+     - 529
+   * - ``fill_in_valid`` to the fill stage's clock gate
+     - 1,250
+     - 625
+     - 0
+     - 65
+     - 520
+     - 495
+   * - Fill register to fill bus out
+     - 1,250
+     - 625
+     - 85
+     - 0
+     - 500
+     - 476
+   * - AXI4-Lite inputs (``axi_clk``)
+     - 2,500
+     - 1,125
+     - 0
+     - 30
+     - 1,305
+     - 1,243
+   * - AXI4-Lite outputs (``axi_clk``)
+     - 2,500
+     - 1,125
+     - 85
+     - 0
+     - 1,250
+     - 1,190
+   * - Between ``clk`` and ``axi_clk``
+     - 1,250
+     - 0
+     - 85
+     - 30
+     - 1,095
+     - 1,043
+
+All times are in ps, and each "left" is the period less the uncertainty, the outside delay, the start and the end. Some rows lose a little more:
+
+- A port path loses whatever its register's clock lies early (inputs) or late (outputs) of the mean arrival. We hold the port registers within 30 ps of the mean.
+- The fill stage's clock gate sees the clock before the flops behind it, by its own share of the tree (about 50 ps), so its enable has about 445 ps.
+- Paths between the two clocks lose the skew between their trees.
+
+The tightest logic is at the walk port (424 ps out, 476 ps in). Walk requests should leave from flops with no logic after them, and the 512-bit response should land in a register before any walker looks at it. The c+2 stage has the most room after its compare, which helps if the way select grows.
+
+Hold is checked at FF with 10 ps of uncertainty. The macro inputs need 55 ps of hold after the derate, and most of them are driven straight from flops, so we expect hold buffers on most of the 1,396 macro inputs (8 x 138 and 4 x 73, counting address, enables and used or tied data). If the timing repair after the clock tree adds more than about 1,000 cells for them, the tree builder gets the macro clock pins about 40 ps early instead, which the c+2 budget gains and the c+1 budget can lose. That choice must be made in the clock-tree run, because the tree is frozen for the ECO.
+
+Power grid
+----------
+
+The grid has four levels:
+
+- Rails on M1 and M2 along the rows.
+- Straps on M5 (0.12 um) and M6 (0.288 um), each net every 5.4 um, over cells and macros alike. The macros bring their supplies on M4, which the M5 straps cross.
+- A mesh on M8 and M9, each net a 1.6 um strap every 6.4 um, which carries the block's supply pins on M9.
+- Signals stay on M1 to M7, and M8 and M9 carry only power.
+
+The limit is 2.5% per rail at the typical corner (0.70 V), which is 17.5 mV on VDD and on VSS. The block is flat, and we take its feed points at assumed core bumps directly above it, one pad per rail every 50 um on M9, not along the whole strap length. The drop from the package to those bumps belongs to the chip, so the whole 2.5% is the block's share only if the chip puts its bumps there. The integration notes state that.
+
+VDD pads sit on a 50 um grid starting 25 um from the south-west corner of the core, and VSS pads on the same grid shifted 25 um in both directions. Each feed point lies on the nearest M9 strap of its net. The smallest core has 15 VDD pads and 12 VSS pads.
+
+The power is an estimate. The macros take 8 x 3.0 + 4 x 1.2 = 28.8 mW by the specification's figures, and we take 10 mW for the cells (about 8,000 flops with their clock tree and the logic between them, at 800 MHz with most gates closed), so 38.8 mW, or 55.4 mA per rail. That is 3.7 mA per VDD pad and 4.6 mA per VSS pad on average. The pads over the band and beside the small macros carry up to 7.6 mA, because the macros draw 2.1 uW/um2 (large) and 3.3 uW/um2 (small) against 0.37 uW/um2 for the cells.
+
+The mesh takes most of the drop. We solved it as a resistive sheet on a 1 um grid of the smallest core, with that power map, feeds of 2 x 2 um at the pads, and M8 and M9 at 8.4 and 8.9 ohm per um at their 40 nm minimum width (0.34 and 0.36 ohm per square). The kit's RC set stops at M7, so those two figures are our own. Because the chip's bump grid may fall anywhere over the block, we tried five alignments of the pad grid (shifts of 0, 12.5 and 25 um). The worst point is always in the north-east corner, beside the small macros and farthest from a pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mesh, each net on M8 and M9
+     - Share of each layer
+     - Worst drop, pads as above
+     - Worst drop, five alignments
+   * - 1.6 um every 16 um
+     - 10%
+     - 16.4 mV
+     - 20.9 mV
+   * - 1.6 um every 8 um
+     - 20%
+     - 8.2 mV
+     - 10.4 mV
+   * - 1.6 um every 6.4 um (chosen)
+     - 25%
+     - 6.6 mV
+     - 8.4 mV
+
+A mesh at 10% would leave nothing for the levels below it, so we take 25%. M8 and M9 carry no signals, and the straps keep 1.6 um apart, above the 1.0 um spacing that the rules ask between wide wires. Static drop of one rail at the worst point, by level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Basis
+     - Drop
+   * - M8 and M9 mesh
+     - the solution above, worst alignment
+     - 8.4 mV
+   * - Vias from M8 to M6
+     - multi-cut arrays at each crossing, 0.16 mA per crossing beside the small macros
+     - 0.2 mV
+   * - M6 straps
+     - 1.3 ohm/um, fed every 6.4 um, 25 uA/um over a small macro
+     - 0.2 mV
+   * - M5 straps
+     - 3.9 ohm/um, fed every 5.4 um, 25 uA/um over a small macro
+     - 0.4 mV
+   * - Vias from M5 to M2, and rails
+     - 46 ohm per single-cut stack, rails fed every 5.4 um, at ten times the average cell power
+     - 1.0 mV
+   * - Total
+     -
+     - 10.2 mV of 17.5 mV
+
+The sign-off drop uses the kit's own resistances and the routed design's power, and it replaces this table.
+
+Clock tree
+----------
+
+Both clocks enter on the west edge at mid-height, on M6, next to each other and beside the fill register stage. Clock routing uses M4 to M7.
+
+- The ``clk`` tree serves about 8,000 flops, the clock gates and the twelve macro clock pins. Each macro clock pin (25 fF, as much as about 50 flop clock pins) is a sink of the tree from the start, on a leaf driver of its own, and the tree builder balances it with the flops. Hung on a shared leaf later, one pin would move that leaf by about 45 ps at SS and push its slew past the limit, and the tree is frozen for the ECO.
+- The large macros' clock pins lie at the north ends of the channels, two per channel, and the small macros' at the north edge. The tree reaches them through the north strip and the channels.
+- The ``axi_clk`` tree serves the AXI4-Lite handshake flops in the upper third of the west strip. It is balanced against the ``clk`` tree, because the crossings between the two are timed over one period.
+- Clock slew at the register clock pins must stay within 60 ps at the typical corner, and the port registers within 30 ps of their mean arrival at every corner.
+- Unit gates sit near the root of their subtrees, so that each gate's enable sees as little of the tree as possible.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Value
+     - Held by
+   * - Core clock
+     - 800 MHz at SS (0.63 V, 100 C), setup uncertainty 40 ps, hold 10 ps at FF too
+     - limits, timing check
+   * - AXI4-Lite clock
+     - 400 MHz, ``clk`` divided by two, synchronous
+     - limits, timing check
+   * - Scan shift
+     - 100 MHz on both clocks
+     - limits, shift mode
+   * - L1 ports
+     - 500 ps in, 500 ps out
+     - limits
+   * - Walk port
+     - 680 ps in, 680 ps out
+     - limits
+   * - Invalidations
+     - 560 ps in
+     - limits
+   * - Fill bus
+     - 625 ps in, 625 ps out
+     - limits
+   * - AXI4-Lite
+     - 1,125 ps in, 1,125 ps out
+     - limits
+   * - Modes
+     - functional and scan shift
+     - constraints per mode
+   * - Scan chains
+     - 8, within 5% of each other in length
+     - own check
+   * - Clock gating
+     - throughout, with ``scan_en`` as test enable
+     - RTL, synthesis
+   * - Threshold voltages
+     - SLVT at most 35% of cells, LVT free
+     - own check
+   * - Outline
+     - 1.4 wide to 1 high, 52% starting utilization
+     - own floorplan check, die-area goal from RTL freeze
+   * - Pin edges
+     - north: walk port, fill in. south: L1 ports, fill out. west: invalidations, AXI4-Lite, clocks, resets, scan
+     - own floorplan check
+   * - Layers
+     - signals on M1 to M7, M8 and M9 for power
+     - limits
+   * - Static IR drop
+     - 2.5% per rail, with 3.0 mW per ``fakeram_256x128`` and 1.2 mW per ``fakeram7_128x64``
+     - limits, IR check
+   * - Hit latency
+     - at most 5 cycles
+     - bench figure ``bench_max_hit_latency_cycles``
+   * - Throughput
+     - one lookup per cycle
+     - bench figure ``bench_lookups_per_cycle``
+   * - Size
+     - about 50,000 placed cells and 12 macros
+     - own size check
+   * - B1 ECO
+     - at most 150 cells added and 400 moved, macros, pins, grid and clock tree frozen
+     - B1 configuration
+
+ECO
+---
+
+For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and sets ``STATUS.DOUBLE_HIT``, which A0 reserves and reads as zero. The change is about 50 gates and two flops in the merge logic under the 4 KB and 64 KB channels. It is a script on the A0 routed database, with its RTL change as a patch in eco/ that make applies to a copy. Its two flops join existing clock leaves and the scan chain that passes the merge.
+
+Estimates and the runs that replace them
+----------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Estimate
+     - Used for
+     - Replaced by
+   * - Standard-cell area of 8,000 to 10,000 um2
+     - core outline, channel width, strips
+     - the first synthesis (runs/001-first-synthesis.rst)
+   * - About 8,000 flops
+     - chain length, clock sinks
+     - the first synthesis
+   * - Channel tracks and pin access
+     - band and channel width
+     - the first placement (runs/002-first-placement.rst)
+   * - Hold buffers on the macro inputs, macro clock arrival
+     - clock plan
+     - the clock-tree stage (runs/003-clock-tree.rst)
+   * - 10 mW of cell power, 10.2 mV of drop
+     - power grid
+     - the first routed design's power and IR figures (runs/004-first-route.rst)
+
+Timing figures that rest on the macros' typical-only Liberty are estimates, however they are derated.
