@@ -3,7 +3,7 @@ Interface specification
 
 The ``mmu`` block translates the effective addresses of L1 TLB misses into real page numbers. It takes requests from the instruction and data L1 TLBs, answers hits five cycles after acceptance, and sends misses to ``WALKERS`` table walkers (planned 4, accepted 3 to 6) that read translation tables through the walk port. It also carries one register stage of the core's L2-to-L1 fill bus. This document gives everything that is seen at the ports and registers. Names in ``code`` are ports, registers or fields.
 
-All ports except the AXI4-Lite ports are sampled and driven on the rising edge of ``clk``. The AXI4-Lite ports are on ``axi_clk``, which is ``clk`` divided by two, with its rising edges on every other rising edge of ``clk``.
+All ports except the clocks, the resets and the AXI4-Lite ports are sampled and driven on the rising edge of ``clk``. The AXI4-Lite ports are on ``axi_clk``, which is ``clk`` divided by two, with its rising edges on every other rising edge of ``clk``.
 
 Ports
 -----
