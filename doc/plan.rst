@@ -130,7 +130,7 @@ Memories
    * - Array
      - Entries
      - Storage
-     - Instances
+     - Instance holding the macro
    * - 4 KB pages
      - 4 ways x 256 sets
      - 4 x ``fakeram_256x128``
@@ -311,13 +311,13 @@ Vertical tracks through one channel in the smallest core, against the most that 
      - 216, half left to the cells' own wiring
    * - M5 (0.048 um)
      - 324
-     - 304, after the power straps
+     - 300, after the power straps
    * - M7 (0.064 um)
      - 243
      - 235, after the grid's via landings
    * - Total
      - 999
-     - 755, against at most 2 x (93 + 93 + 8 + 2) = 392 signals
+     - 751, against at most 2 x (93 + 93 + 8 + 2) = 392 signals
 
 That is about 52% in the worst arrangement. The pins themselves are the harder part: the 93 used read pins of each macro leave on M4 at 0.288 um pitch from both sides of one channel, so pin access is where we expect the first routing trouble. The first placement's congestion map and the router's pin-access result settle it.
 
