@@ -65,41 +65,47 @@ set seconds [dict values $follower]
 # CHAIN ORDER
 # Units of one flop, or of a synchronizer's two stages, are cut into bands of
 # equal flop count by height. Each chain runs east through the lower half of
-# its band and back west through the upper half, core clock flops first, so
-# that it crosses to the AXI clock at most once.
+# its band and back west through the upper half. The AXI clock flops, which
+# sit in the upper west strip, close the topmost chain, so that only this
+# chain crosses between the clock trees.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
-set units {}
+proc serpentine {band} {
+  set half [expr {[llength $band] / 2}]
+  concat [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]] \
+         [lsort -integer -decreasing -index 0 [lrange $band $half end]]
+}
+set core_units {}
+set axi_units {}
 foreach inst $flops {
   if {$inst in $seconds} continue
   set members [list $inst]
   if {[dict exists $follower $inst]} { lappend members [dict get $follower $inst] }
   lassign [center $inst] x y
-  lappend units [list $x $y [clock_port [[$inst findITerm CLK] getNet]] $members]
+  set domain [clock_port [[$inst findITerm CLK] getNet]]
+  if {$domain eq "clk"} {
+    lappend core_units [list $x $y $domain $members]
+  } elseif {$domain eq "axi_clk"} {
+    lappend axi_units [list $x $y $domain $members]
+  } else {
+    error "flop [$inst getName] has no clock port"
+  }
 }
-set units [lsort -integer -index 1 $units]
 set total [llength $flops]
 set chains {}
 set band {}
 set count 0
-foreach unit $units {
+foreach unit [lsort -integer -index 1 $core_units] {
   lappend band $unit
   incr count [llength [lindex $unit 3]]
-  if {$count >= ([llength $chains] + 1) * $total / double($scan_chains) || $unit eq [lindex $units end]} {
-    set half [expr {[llength $band] / 2}]
-    set path [concat [lsort -integer -index 0 [lrange $band 0 [expr {$half - 1}]]] \
-                     [lsort -integer -decreasing -index 0 [lrange $band $half end]]]
-    set ordered [concat [lmap unit $path { if {[lindex $unit 2] ne "clk"} continue; set unit }] \
-                        [lmap unit $path { if {[lindex $unit 2] eq "clk"} continue; set unit }]]
-    lappend chains $ordered
+  if {[llength $chains] < $scan_chains - 1 && $count >= ([llength $chains] + 1) * $total / double($scan_chains)} {
+    lappend chains [serpentine $band]
     set band {}
   }
 }
-if {[llength $chains] != $scan_chains} {
-  error "cut [llength $chains] chains, not $scan_chains"
-}
+lappend chains [concat [serpentine $band] [lsort -integer -decreasing -index 1 $axi_units]]
 
 # STITCHING
 proc output_net {inst pin} {
