@@ -113,7 +113,9 @@ if {[llength $caches] != 4} {
   error "expected four fakeram7_128x64, found [llength $caches]"
 }
 lassign [macro_size [$db findMaster fakeram7_128x64]] cache_width cache_height
-set cache_bottom [expr {$core_top - $cache_height}]
+# The macro placer puts pins on the M4 tracks, 0.048 um apart, so the north
+# pairs start on that grid at or below the core's top.
+set cache_bottom [expr {floor(($core_top - $cache_height) / 0.048) * 0.048}]
 set pair_width [expr {2 * $cache_width + $small_macro_channel}]
 foreach {west east} $caches pair {1 0} {
   set pair_left [expr {$core_right - ($pair + 1) * $pair_width}]
