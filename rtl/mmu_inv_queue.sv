@@ -64,9 +64,10 @@ module mmu_inv_queue (
 
   // OVERFLOW
   // A ninth invalidation that finds eight queued turns the queue into a
-  // single invalidate-all at its head.
+  // single invalidate-all at its head. The head finishing in the same cycle
+  // is not waited for, which keeps the pop out of this path.
   assign full     = count == 4'd8;
-  assign overflow = accepted && full && !pop;
+  assign overflow = accepted && full;
   assign push     = accepted && !overflow;
   assign restart  = overflow;
 

@@ -86,9 +86,10 @@ module mmu_plru #(
 
   // VICTIM
   // The victim is chosen a cycle ahead of the refill and registered with
-  // it. Updates of the same set that land at the end of this cycle are
+  // it. A hit update of the same set that lands at the end of this cycle is
   // applied first, so the choice is the one the refill's own cycle would
-  // make.
+  // make. No refill can land then, because walk answers never take two
+  // slots in a row.
   logic [NODES-1:0] victim_state;
 
   logic [NODES-1:0] victim_read;
@@ -104,9 +105,6 @@ module mmu_plru #(
     victim_state = victim_read;
     if (hit_valid && hit_set == victim_set) begin
       victim_state = (victim_state & ~hit_mask) | hit_value;
-    end
-    if (refill_valid && refill_set == victim_set) begin
-      victim_state = (victim_state & ~refill_mask) | refill_value;
     end
   end
 
