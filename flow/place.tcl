@@ -9,6 +9,13 @@ global_placement -timing_driven -incremental -density $place_density -skip_io
 estimate_parasitics -placement
 repair_design
 
+# SETUP REPAIR
+# Placement-stage repair shows what the netlist reaches before the tree, and
+# leaves the tree's own repair the clock's share alone.
+estimate_parasitics -placement
+set repair_from [list [sta::worst_slack -max] [sta::total_negative_slack -max]]
+repair_timing -setup
+
 # DETAILED PLACEMENT
 detailed_placement
 improve_placement
@@ -43,6 +50,8 @@ foreach inst [$block getInsts] {
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set summary [dict create \
+  setup_wns_before_repair_ps [format %.1f [lindex $repair_from 0]] \
+  setup_tns_before_repair_ps [format %.1f [lindex $repair_from 1]] \
   setup_wns_ps [format %.1f [sta::worst_slack -max]] \
   setup_tns_ps [format %.1f [sta::total_negative_slack -max]] \
   hold_wns_ps [format %.1f [sta::worst_slack -min]] \
