@@ -45,7 +45,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_grid.odb flow/scan_swap.tcl $(FLOW_SETUP)
 $(BUILD)/4_chains.odb: $(BUILD)/3_scan.odb flow/scan_chains.tcl $(FLOW_SETUP)
 	$(call run,$(LAYOUT) flow/scan_chains.tcl,4_chains)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_chains.odb flow/place.tcl flow/check_macros.tcl $(FLOW_SETUP)
+$(BUILD)/5_place.odb: $(BUILD)/4_chains.odb flow/place.tcl flow/check_placed.tcl flow/check_macros.tcl $(FLOW_SETUP)
 	$(call run,$(LAYOUT) flow/place.tcl,5_place)
 	@cat $(BUILD)/reports/5_place_summary.txt
 	@grep -h "GRT-9041" $(LOGS)/5_place.log

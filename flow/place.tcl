@@ -68,21 +68,8 @@ close $channel
 
 # CHECKS
 # The stage fails on an unconstrained endpoint, a constraint that matched
-# nothing, an illegal macro or a supply pin without its net.
-check_setup -unconstrained_endpoints -verbose > $reports/5_place_unconstrained.rpt
-if {[file size $reports/5_place_unconstrained.rpt] > 0} {
-  error "unconstrained endpoints, see $reports/5_place_unconstrained.rpt"
-}
-source flow/check_macros.tcl
-foreach inst [$block getInsts] {
-  foreach pin [$inst getITerms] {
-    if {[[$pin getMTerm] getSigType] in {POWER GROUND} && [$pin getNet] eq "NULL"} {
-      error "[$inst getName]/[[$pin getMTerm] getName] has no supply net"
-    }
-  }
-}
-check_power_grid -net VDD
-check_power_grid -net VSS
+# nothing (when it was read), an illegal macro or a supply pin without its net.
+source flow/check_placed.tcl
 
 save_stage 5_place
 write_def $build/5_place.def

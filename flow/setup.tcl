@@ -25,12 +25,13 @@ proc open_stage {name} {
 }
 
 # The functional SDC with the scan enable left free, so that shift paths and
-# the enable's own tree are timed and repaired in the flow as well.
-proc read_constraints {} {
-  with_output_to_variable messages { read_sdc constraints/mmu_func.sdc }
+# the enable's own tree are timed and repaired in the flow as well. A name
+# that matches nothing stops the flow.
+proc read_constraints {{sdc constraints/mmu_func.sdc}} {
+  with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
   if {[regexp {not found|does nothing} $messages]} {
-    error "a constraint of constraints/mmu_func.sdc matches nothing"
+    error "a constraint of $sdc matches nothing"
   }
   unset_case_analysis [get_ports scan_en]
   source $::platform/setRC.tcl
