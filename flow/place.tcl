@@ -25,7 +25,6 @@ stage_hook place_end
 # REPORTS
 estimate_parasitics -placement
 set reports $build/reports
-file mkdir $reports
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/5_place_setup.rpt
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/5_place_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/5_place_limits.rpt

@@ -4,6 +4,7 @@ set lib_dir $platform/lib/NLDM
 set lef_dir $platform/lef
 set macro_masters {fakeram_256x128 fakeram7_128x64}
 set build $::env(FLOW_BUILD)
+file mkdir $build/reports
 source flow/settings.tcl
 
 # SLOW CORNER
