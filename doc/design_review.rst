@@ -7,7 +7,7 @@ The plan was reviewed against the statement of work before any design work, by w
    :header-rows: 1
    :widths: 4 34 8 30 24
 
-   * - #
+   * - Row
      - Failing case
      - Severity
      - Fix, or reason for none
@@ -75,7 +75,7 @@ The plan was reviewed against the statement of work before any design work, by w
    * - 13
      - The stated channel range did not fit the smaller core.
      - minor
-     - The channel width is derived as (W - 40 - 133.76) / 4, 15.55 um in a core 236.0 um wide.
+     - The channel width is derived as (W - 40 - 133.76) / 4, 15.65 um in a core 236.36 um wide.
      - runs/002-first-placement.rst (congestion map and pin access)
    * - 14
      - The fill bus may be one bit short.

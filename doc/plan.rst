@@ -250,12 +250,13 @@ From the LEF sizes:
 Core outline
 ~~~~~~~~~~~~
 
-The starting utilization counts standard cells (after scan) and macros over the core area, so the core area A and its width W and height H at 1.4 to 1 are
+The starting utilization counts standard cells (after scan) and macros over the core area. The outline of the block (its die) is 1.4 wide to 1 high, and the core keeps a margin m = 1.08 um on every side. For a standard-cell area S:
 
-- A = (S + 12,680.4 um2) / 0.52, for a standard-cell area S,
-- W = sqrt(1.4 A), H = sqrt(A / 1.4).
+- the core area is A = (S + 12,680.4 um2) / 0.52,
+- the die height h solves (1.4 h - 2m) (h - 2m) = A, and the die width is 1.4 h,
+- the core is W = 1.4 h - 2m wide and H = h - 2m high, after rounding H to whole rows (0.27 um) and W to whole sites (0.054 um).
 
-We expect S between 8,000 and 10,000 um2. The first synthesis replaces the estimate of S, and with it every figure in the table below, and the floorplan script computes the outline from the netlist in the same way.
+We expect S between 8,000 and 10,000 um2. The first synthesis replaces this estimate, and with it every figure in the table below. The floorplan script computes the outline from the netlist in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -268,31 +269,31 @@ We expect S between 8,000 and 10,000 um2. The first synthesis replaces the estim
      - Middle third
    * - 8,000 um2
      - 39,770 um2
-     - 236.0 x 168.5 um
-     - 15.55 um
-     - 42.3 um
-     - 56.2 to 112.4 um
+     - 236.36 x 168.21 um
+     - 15.65 um
+     - 42.1 um
+     - 56.1 to 112.1 um
    * - 9,000 um2
      - 41,693 um2
-     - 241.6 x 172.6 um
-     - 16.96 um
-     - 44.3 um
-     - 57.5 to 115.0 um
+     - 242.03 x 172.26 um
+     - 17.07 um
+     - 44.1 um
+     - 57.4 to 114.8 um
    * - 10,000 um2
      - 43,616 um2
-     - 247.1 x 176.5 um
-     - 18.34 um
-     - 46.3 um
-     - 58.8 to 117.7 um
+     - 247.70 x 176.31 um
+     - 18.48 um
+     - 46.2 um
+     - 58.8 to 117.5 um
 
-The script rounds the height to whole rows (0.27 um) and the width to whole sites (0.054 um), and the die adds a margin of 1.08 um on every side.
+The channel narrows by about 0.14 um for every 100 um2 less of cells. At 6,300 um2 it would be 13.2 um, where the worst demand counted below would take about 60% of the tracks.
 
 Band and strips
 ~~~~~~~~~~~~~~~
 
-Two 84 um macros cannot stand one above the other in a 168.5 um core with room for anything else, so the eight large macros form one band across the middle of the height, east of a west strip 40 um wide.
+Two 84 um macros cannot stand one above the other in a 168.2 um core with room for anything else, so the eight large macros form one band across the middle of the height, east of a west strip 40 um wide.
 
-- The band holds four facing pairs. In each pair the west macro is mirrored (MY) and the east one is R0, so both pin edges face the channel between them, and the backs of neighbouring pairs abut. The band runs to the east edge of the core, so the channel width is (W - 40 - 133.76) / 4, which is 15.55 um in the smallest core. From west to east the channels serve 4 KB ways 0 and 1, 4 KB ways 2 and 3, 64 KB ways 0 and 1, and 2 MB ways 0 and 1.
+- The band holds four facing pairs. In each pair the west macro is mirrored (MY) and the east one is R0, so both pin edges face the channel between them, and the backs of neighbouring pairs abut. The band runs to the east edge of the core, so the channel width is (W - 40 - 133.76) / 4, which is 15.65 um in the smallest core of the table. From west to east the channels serve 4 KB ways 0 and 1, 4 KB ways 2 and 3, 64 KB ways 0 and 1, and 2 MB ways 0 and 1.
 - Each channel holds the two ways' compare logic and the c+2 registers, with rows kept 1.08 um from the macro edges. That leaves 13.4 um of rows, or about 1,100 um2 per channel, of which we expect the compare, the registers and the hold buffers of the macro inputs to use about 150 um2. The channels are limited by routing and pin access, not by area.
 - The south strip under the band holds the L1 port registers, arbitration, the merge, the pseudo-LRU state and the 1 GB array. The L1 pins sit on the south edge under the first three pairs.
 - The north strip above the band holds the walkers, the walk port, the miss queue and the four small macros in two facing pairs (8.64 um channels) at the east end of the north edge. The walk port pins lie west of them.
@@ -304,20 +305,20 @@ Vertical tracks through one channel in the smallest core, against the most that 
    :header-rows: 1
 
    * - Layer
-     - Tracks in 15.55 um
+     - Tracks in 15.65 um
      - Usable
    * - M3 (0.036 um pitch)
-     - 432
-     - 216, half left to the cells' own wiring
+     - 434
+     - 217, half left to the cells' own wiring
    * - M5 (0.048 um)
-     - 324
-     - 300, after the power straps
+     - 326
+     - 303, after the power straps
    * - M7 (0.064 um)
-     - 243
-     - 235, after the grid's via landings
+     - 244
+     - 236, after the grid's via landings
    * - Total
-     - 999
-     - 751, against at most 2 x (93 + 93 + 8 + 2) = 392 signals
+     - 1,004
+     - 756, against at most 2 x (93 + 93 + 8 + 2) = 392 signals
 
 That is about 52% in the worst arrangement. The pins themselves are the harder part: the 93 used read pins of each macro leave on M4 at 0.288 um pitch from both sides of one channel, so pin access is where we expect the first routing trouble. The first placement's congestion map and the router's pin-access result settle it.
 
@@ -399,24 +400,24 @@ That is 1,121 pins on the north edge, 808 on the south edge and 178 on the west 
      - 0.072 um
      - 53.0 um on M5 alone, so split: 276 on M5 (26.5 um) and 276 on M7 (35.3 um)
    * - Walk port
-     - 110.8 um, from the west strip to the small macros
+     - 111.2 um, from the west strip to the small macros
      - 0.195 um (4.1 M5 tracks)
      - 54.6 um
    * - L1 ports
-     - 145.0 um, under the first three pairs
-     - 0.566 um (11.8 M5 tracks)
+     - 145.3 um, under the first three pairs
+     - 0.568 um (11.8 M5 tracks)
      - 24.6 um
    * - Invalidations
-     - lower third of the west edge, 56.2 um
-     - 1.10 um
+     - lower third of the west edge, 54.8 um clear of the corner
+     - 1.07 um
      - 4.9 um
    * - Clocks, resets, scan
-     - middle third, 56.2 um
+     - middle third, 56.8 um
      - 2.7 um
      - 2.0 um
    * - AXI4-Lite
-     - upper third, 56.2 um
-     - 0.53 um (11 M4 tracks)
+     - upper third, 54.8 um clear of the corner
+     - 0.52 um (10.8 M4 tracks)
      - 10.2 um
 
 Only the fill bus is short of room. Its 552 pins cannot stand in 40 um on M5 alone, so even bits go on M5 and odd bits on M7, each layer at two tracks. Each ``fill_in`` bit sits straight above its ``fill_out`` bit, and the corridor between them is straight on the same layers.
