@@ -131,6 +131,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# FILL STAGE REGION
+# The fill bus register stage stays in the west strip, within the middle third
+# of the height, so that its two halves of the corridor are alike.
+set fill_flops [lmap inst [$block getInsts] {
+  if {![string match "$fill_stage.*" [$inst getName]] || ![[$inst getMaster] isSequential]} continue
+  set inst
+}]
+if {[llength $fill_flops] < 552} {
+  error "found [llength $fill_flops] flops under $fill_stage, fewer than the 552 of the fill bus"
+}
+set third [expr {$core_height / 3}]
+set fill_region [odb::dbRegion_create $block fill_stage]
+odb::dbBox_create $fill_region \
+  [expr {round($core_left * $dbu)}] [expr {round(($core_bottom + $third) * $dbu)}] \
+  [expr {round(($core_left + $west_strip) * $dbu)}] [expr {round(($core_bottom + 2 * $third) * $dbu)}]
+set fill_group [odb::dbGroup_create $fill_region fill_stage]
+foreach inst $fill_flops {
+  $fill_group addInst $inst
+}
+
 # TAPS AND KEEP-OUTS
 # Rows stop macro_halo short of every macro edge.
 tapcell -distance $tap_distance \

@@ -2,8 +2,8 @@ source flow/setup.tcl
 open_stage 2_grid
 
 # SCAN FLOPS
-# Each DFFHQN becomes the SDFH of its size and threshold under its own name,
-# with its enable on scan_en. The scan input stays open until the chains are
+# Each DFFHQN becomes the SDFH of its size and threshold under its own name
+# and in its own placement group, with its enable on scan_en. The scan input stays open until the chains are
 # stitched after the first placement.
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -13,8 +13,12 @@ foreach inst [$block getInsts] {
   if {![regsub {^DFFHQN} [[$inst getMaster] getName] SDFH scan_name]} continue
   set name [$inst getName]
   set nets [lmap pin {D CLK QN} { [$inst findITerm $pin] getNet }]
+  set group [$inst getGroup]
   odb::dbInst_destroy $inst
   set scan [odb::dbInst_create $block [$db findMaster $scan_name] $name]
+  if {$group ne "NULL"} {
+    $group addInst $scan
+  }
   foreach pin {D CLK QN} net $nets {
     [$scan findITerm $pin] connect $net
   }

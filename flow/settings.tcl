@@ -5,6 +5,7 @@ set core_margin 1.08
 set west_strip 40.0
 set macro_halo 1.08
 set small_macro_channel 8.64
+set fill_stage u_fill_stage
 
 # GRID
 # M5 straps: a VDD and a VSS strap of strap_width, strap_spacing apart, every strap_pitch
