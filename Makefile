@@ -15,7 +15,7 @@ FLOW_SETUP = flow/setup.tcl flow/settings.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/
 # Runs a step with its log, and shows the log's end when the step fails.
 run = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: all synth floorplan grid scan chains place equiv early check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: all synth floorplan grid scan chains place equiv-synth equiv early check-floorplan check-floorplan-bad ci-flow clean-flow
 
 all: place
 
@@ -53,6 +53,10 @@ $(BUILD)/5_place.odb: $(BUILD)/4_chains.odb flow/place.tcl flow/check_placed.tcl
 $(BUILD)/5_place.def $(BUILD)/5_place.v: $(BUILD)/5_place.odb
 
 # CHECKS
+equiv-synth: $(BUILD)/synth/$(TOP).v
+	$(call run,$(EQUIV) $(BUILD)/equiv_synth $(BUILD)/synth/$(TOP).v $(BUILD)/synth/hints $(RTL),equiv_synth)
+	@tail -n 1 $(LOGS)/equiv_synth.log
+
 equiv: $(BUILD)/5_place.v
 	$(call run,$(EQUIV) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/hints $(RTL),equiv)
 	@tail -n 1 $(LOGS)/equiv.log
