@@ -9,7 +9,7 @@ module mmu_host_cache #(
   input  logic [WALKERS-1:0][39:0] guest_page,
   input  logic [WALKERS-1:0]       probe_request,
   output logic [WALKERS-1:0]       probe_taken,
-  output logic [WALKERS-1:0]       result_valid,     // cycle after probe_taken
+  output logic [WALKERS-1:0]       result_valid,     // two cycles after probe_taken
   output logic                     result_hit,
   output logic [39:0]              result_page,
   output logic [1:0]               result_size,
@@ -134,10 +134,13 @@ module mmu_host_cache #(
   end
 
   // PROBE RESULT
-  // The macros' read data is used only in the cycle after a probe.
+  // The macros' read data is used only in the cycle after a probe, and the
+  // compare is registered before the walkers see it. The valid bit is read
+  // in that cycle too, which keeps the 128-way select off the grant path. No
+  // write can land between the two cycles, because writes go first, and a
+  // clear between them only turns a hit into a miss.
   logic [WALKERS-1:0] probe_owner;
-  logic               probe_valid;
-  logic [32:0]        probe_tag;
+  logic [39:0]        probe_guest;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -150,18 +153,29 @@ module mmu_host_cache #(
 
   always_ff @(posedge clk) begin
     if (probing) begin
-      probe_valid <= valid[chosen_guest[6:0]] && !flush && !(inv_accept && inv_kind != 2'd0);
-      probe_tag   <= chosen_guest[39:7];
+      probe_guest <= chosen_guest;
     end
   end
 
   logic unused_read_bits;
   assign unused_read_bits = ^{read_low[63:45], read_high[63:33]};
 
-  assign result_valid = probe_owner;
-  assign result_hit   = probe_owner != '0 && probe_valid && read_high[32:0] == probe_tag;
-  assign result_page  = read_low[39:0];
-  assign result_size  = read_low[41:40];
-  assign result_rwx   = read_low[44:42];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= '0;
+    end
+    else begin
+      result_valid <= probe_owner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_owner != '0) begin
+      result_hit  <= valid[probe_guest[6:0]] && read_high[32:0] == probe_guest[39:7];
+      result_page <= read_low[39:0];
+      result_size <= read_low[41:40];
+      result_rwx  <= read_low[44:42];
+    end
+  end
 
 endmodule

@@ -41,21 +41,21 @@ module mmu_miss_queue
   logic [ENTRIES-1:0]      valid;
   logic [ENTRIES-1:0]      leader;
   logic [ENTRIES-1:0]      started;
-  logic [ENTRIES-1:0]      answered;   // the leader's own answer was taken
+  logic [ENTRIES-1:0]      answered;   // the leader's own answer was taken a cycle ago
   logic [ENTRIES-1:0]      stale;      // walk in flight at an invalidation
   logic [ENTRIES-1:0][3:0] link;
   request_t                entry_request [ENTRIES];
 
   // START ORDER
   logic [ENTRIES-1:0][3:0] order;
-  logic [3:0]              order_head;
-  logic [3:0]              order_tail;
-  logic [4:0]              order_count;
+  logic [4:0]              order_head;   // with a wrap bit
+  logic [4:0]              order_tail;
 
   // RESPONDER
   typedef enum logic [1:0] {
     ANSWER_IDLE,
     ANSWER_LEADER,
+    ANSWER_GAP,         // a miss of the cycle of the leader's handshake may still join
     ANSWER_FOLLOWERS
   } answer_state_t;
 
@@ -67,9 +67,31 @@ module mmu_miss_queue
   logic handshake;
   assign handshake = done_valid && done_ready;
 
+  // ARRIVAL REGISTER
+  // A miss is compared with the entries in the cycle after miss_valid, from
+  // this register, because the request comes from the far side of the block.
+  logic     arrival_valid;
+  request_t arrival;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      arrival_valid <= 1'b0;
+    end
+    else begin
+      arrival_valid <= miss_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (miss_valid) begin
+      arrival <= miss_request;
+    end
+  end
+
   // ARRIVAL
-  // A miss joins a leader of its 4 KB page whose own answer is not yet
-  // taken and whose walk is not stale. Otherwise it leads a walk of its own.
+  // A miss joins a leader of its 4 KB page whose own answer was not taken
+  // before the cycle of miss_valid and whose walk is not stale. Otherwise it
+  // leads a walk of its own.
   logic [ENTRIES-1:0] match;
   logic [ENTRIES-1:0] lowest_match;
   logic [3:0]         match_index;
@@ -81,8 +103,8 @@ module mmu_miss_queue
   always_comb begin
     for (int e = 0; e < ENTRIES; e++) begin
       match[e] = valid[e] && leader[e] && !answered[e] && !stale[e]
-              && entry_request[e].vpn == miss_request.vpn
-              && entry_request[e].ctx == miss_request.ctx;
+              && entry_request[e].vpn == arrival.vpn
+              && entry_request[e].ctx == arrival.ctx;
     end
   end
 
@@ -110,8 +132,8 @@ module mmu_miss_queue
   logic [3:0]         head_entry;
 
   assign idle       = ~walker_busy;
-  assign head_entry = order[order_head];
-  assign starting   = order_count != '0 && idle != '0;
+  assign head_entry = order[order_head[3:0]];
+  assign starting   = order_head != order_tail && idle != '0;
   assign start      = starting ? (idle & (~idle + 1'b1)) : '0;
   assign start_vpn     = entry_request[head_entry].vpn;
   assign start_context = entry_request[head_entry].ctx;
@@ -184,7 +206,7 @@ module mmu_miss_queue
       valid <= '0;
     end
     else begin
-      if (miss_valid) begin
+      if (arrival_valid) begin
         valid[free_index] <= 1'b1;
       end
       if (free_done) begin
@@ -197,8 +219,8 @@ module mmu_miss_queue
   end
 
   always_ff @(posedge clk) begin
-    if (miss_valid) begin
-      entry_request[free_index] <= miss_request;
+    if (arrival_valid) begin
+      entry_request[free_index] <= arrival;
       leader[free_index]        <= !joined;
       link[free_index]          <= match_index;
       started[free_index]       <= 1'b0;
@@ -215,7 +237,7 @@ module mmu_miss_queue
         end
       end
     end
-    if (handshake && answer_state == ANSWER_LEADER) begin
+    if (answer_state == ANSWER_GAP) begin
       answered[current] <= 1'b1;
     end
   end
@@ -223,19 +245,22 @@ module mmu_miss_queue
   // START ORDER QUEUE
   always_ff @(posedge clk) begin
     if (reset) begin
-      order_head  <= '0;
-      order_tail  <= '0;
-      order_count <= '0;
+      order_head <= '0;
+      order_tail <= '0;
     end
     else begin
-      if (miss_valid && !joined) begin
-        order[order_tail] <= free_index;
-        order_tail        <= order_tail + 4'd1;
+      if (arrival_valid && !joined) begin
+        order_tail <= order_tail + 5'd1;
       end
       if (starting) begin
-        order_head <= order_head + 4'd1;
+        order_head <= order_head + 5'd1;
       end
-      order_count <= order_count + 5'(miss_valid && !joined) - 5'(starting);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (arrival_valid) begin
+      order[order_tail[3:0]] <= free_index;
     end
   end
 
@@ -273,8 +298,12 @@ module mmu_miss_queue
           if (handshake) begin
             done_valid   <= 1'b0;
             done_write   <= 1'b0;
-            answer_state <= ANSWER_FOLLOWERS;
+            answer_state <= ANSWER_GAP;
           end
+        end
+
+        ANSWER_GAP: begin
+          answer_state <= ANSWER_FOLLOWERS;
         end
 
         ANSWER_FOLLOWERS: begin

@@ -11,7 +11,7 @@ module mmu_walk_cache #(
   input  logic [WALKERS-1:0]       probe_request,
   input  logic [WALKERS-1:0][1:0]  probe_level,      // level of the table pointed at
   output logic [WALKERS-1:0]       probe_taken,
-  output logic [WALKERS-1:0]       result_valid,     // cycle after probe_taken
+  output logic [WALKERS-1:0]       result_valid,     // two cycles after probe_taken
   output logic                     result_hit,
   output logic [39:0]              result_pointer,
   input  logic [WALKERS-1:0]       write_request,
@@ -172,9 +172,13 @@ module mmu_walk_cache #(
   end
 
   // PROBE RESULT
-  // The macros' read data is used only in the cycle after a probe.
+  // The macros' read data is used only in the cycle after a probe, and the
+  // compare is registered before the walkers see it. The valid bit is read
+  // in that cycle too, which keeps the 128-way select off the grant path. No
+  // write can land between the two cycles, because writes go first, and a
+  // clear between them only turns a hit into a miss.
   logic [WALKERS-1:0] probe_owner;
-  logic               probe_valid;
+  logic [6:0]         probe_address;
   logic [7:0]         probe_context;
   logic [1:0]         probe_level_held;
   logic [30:0]        probe_prefix;
@@ -190,7 +194,7 @@ module mmu_walk_cache #(
 
   always_ff @(posedge clk) begin
     if (probing) begin
-      probe_valid      <= valid[address] && !inv_accept && !flush;
+      probe_address    <= address;
       probe_context    <= chosen_context;
       probe_level_held <= chosen_level;
       probe_prefix     <= key_prefix(chosen_upper, chosen_level);
@@ -200,12 +204,23 @@ module mmu_walk_cache #(
   logic unused_read_bits;
   assign unused_read_bits = ^{read_low[63:50], read_high[63:31], inv_vpn[39:34], inv_vpn[26:25], inv_vpn[17:16], inv_vpn[8:0], inv_context[7]};
 
-  assign result_valid   = probe_owner;
-  assign result_hit     = probe_owner != '0
-                       && probe_valid
-                       && read_low[47:40] == probe_context
-                       && read_low[49:48] == probe_level_held
-                       && read_high[30:0] == probe_prefix;
-  assign result_pointer = read_low[39:0];
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      result_valid <= '0;
+    end
+    else begin
+      result_valid <= probe_owner;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (probe_owner != '0) begin
+      result_hit     <= valid[probe_address]
+                     && read_low[47:40] == probe_context
+                     && read_low[49:48] == probe_level_held
+                     && read_high[30:0] == probe_prefix;
+      result_pointer <= read_low[39:0];
+    end
+  end
 
 endmodule

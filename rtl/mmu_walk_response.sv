@@ -16,7 +16,8 @@ module mmu_walk_response #(
   // WALKERS
   input  logic [WALKERS-1:0]       waiting,         // a read is outstanding
   input  logic [WALKERS-1:0][1:0]  read_format,
-  input  logic [WALKERS-1:0][2:0]  read_select,     // 128-bit entry, then 64-bit half
+  input  logic [WALKERS-1:0][3:0]  read_chunk,      // one-hot 128-bit entry
+  input  logic [WALKERS-1:0]       read_half,       // upper 64 bits of it
   input  logic [WALKERS-1:0][31:0] hash_vsid,
   input  logic [WALKERS-1:0][15:0] hash_pidx,
   input  logic [WALKERS-1:0][1:0]  hash_size,
@@ -31,27 +32,29 @@ module mmu_walk_response #(
   localparam logic [1:0] FORMAT_CONTEXT = 2'd0;
   localparam logic [1:0] FORMAT_HASHED  = 2'd2;
 
-  logic         line_valid;
-  logic [511:0] line;
-  logic [2:0]   line_id;
-  logic         line_error;
+  logic [WALKERS-1:0] line_owner;      // one-hot walk_rsp_id of a taken line
+  logic [511:0]       line;
+  logic               line_error;
 
   // RESPONSE REGISTER
+  // Only the id is decoded ahead of the register, so that the field select
+  // below starts from a one-hot owner.
   assign walk_rsp_ready = !reset && !sweep_busy;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      line_valid <= 1'b0;
+      line_owner <= '0;
     end
     else begin
-      line_valid <= walk_rsp_valid && walk_rsp_ready;
+      for (int w = 0; w < WALKERS; w++) begin
+        line_owner[w] <= walk_rsp_valid && walk_rsp_ready && walk_rsp_id == 3'(w);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (walk_rsp_valid) begin
       line       <= walk_rsp_data;
-      line_id    <= walk_rsp_id;
       line_error <= walk_rsp_error;
     end
   end
@@ -60,29 +63,32 @@ module mmu_walk_response #(
   // A line for a walker with no read outstanding is dropped.
   logic [WALKERS-1:0] owner;
   logic [1:0]         format;
-  logic [2:0]         select;
+  logic [3:0]         chunk_wanted;
+  logic               half;
   logic [31:0]        vsid;
   logic [15:0]        pidx;
   logic [1:0]         size;
   logic               secondary;
 
+  assign owner = line_owner & waiting;
+
   always_comb begin
-    owner     = '0;
     format    = '0;
-    select    = '0;
+    chunk_wanted = '0;
+    half      = 1'b0;
     vsid      = '0;
     pidx      = '0;
     size      = '0;
     secondary = 1'b0;
     for (int w = 0; w < WALKERS; w++) begin
-      if (line_id == 3'(w)) begin
-        owner[w]  = line_valid && waiting[w];
-        format    = read_format[w];
-        select    = read_select[w];
-        vsid      = hash_vsid[w];
-        pidx      = hash_pidx[w];
-        size      = hash_size[w];
-        secondary = hash_secondary[w];
+      if (line_owner[w]) begin
+        format    = format | read_format[w];
+        chunk_wanted = chunk_wanted | read_chunk[w];
+        half      = half | read_half[w];
+        vsid      = vsid | hash_vsid[w];
+        pidx      = pidx | hash_pidx[w];
+        size      = size | hash_size[w];
+        secondary = secondary | hash_secondary[w];
       end
     end
   end
@@ -110,7 +116,7 @@ module mmu_walk_response #(
   logic [3:0]   chunk_select;
   logic [127:0] chunk;
 
-  assign chunk_select = (format == FORMAT_HASHED) ? lowest_match : 4'(1) << select[2:1];
+  assign chunk_select = (format == FORMAT_HASHED) ? lowest_match : chunk_wanted;
 
   always_comb begin
     chunk = '0;
@@ -128,7 +134,7 @@ module mmu_walk_response #(
     case (format)
       FORMAT_CONTEXT: entry = {chunk[1] ? chunk[111:72] : chunk[55:16], chunk[15:0]};
       FORMAT_HASHED:  entry = {chunk[103:64], chunk[15:8], 1'b0, chunk[7:4], 2'b01, found};
-      default:        entry = select[0] ? chunk[119:64] : chunk[55:0];
+      default:        entry = half ? chunk[119:64] : chunk[55:0];
     endcase
   end
 

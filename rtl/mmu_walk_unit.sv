@@ -64,7 +64,8 @@ module mmu_walk_unit
   logic [WALKERS-1:0]        read_taken;
   logic [WALKERS-1:0]        waiting;
   logic [WALKERS-1:0][1:0]   read_format;
-  logic [WALKERS-1:0][2:0]   read_select;
+  logic [WALKERS-1:0][3:0]   read_chunk;
+  logic [WALKERS-1:0]        read_half;
   logic [WALKERS-1:0][31:0]  hash_vsid;
   logic [WALKERS-1:0][15:0]  hash_pidx;
   logic [WALKERS-1:0][1:0]   hash_size;
@@ -171,7 +172,8 @@ module mmu_walk_unit
       .read_taken          (read_taken[w]),
       .waiting             (waiting[w]),
       .read_format         (read_format[w]),
-      .read_select         (read_select[w]),
+      .read_chunk          (read_chunk[w]),
+      .read_half           (read_half[w]),
       .hash_vsid           (hash_vsid[w]),
       .hash_pidx           (hash_pidx[w]),
       .hash_size           (hash_size[w]),
@@ -234,7 +236,8 @@ module mmu_walk_unit
     .walk_rsp_error (walk_rsp_error),
     .waiting        (waiting),
     .read_format    (read_format),
-    .read_select    (read_select),
+    .read_chunk     (read_chunk),
+    .read_half      (read_half),
     .hash_vsid      (hash_vsid),
     .hash_pidx      (hash_pidx),
     .hash_size      (hash_size),

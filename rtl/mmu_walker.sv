@@ -28,7 +28,8 @@ module mmu_walker
   input  logic         read_taken,
   output logic         waiting,
   output logic [1:0]   read_format,
-  output logic [2:0]   read_select,
+  output logic [3:0]   read_chunk,        // one-hot 128-bit entry of the line
+  output logic         read_half,         // upper 64 bits of that entry
   output logic [31:0]  hash_vsid,
   output logic [15:0]  hash_pidx,
   output logic [1:0]   hash_size,
@@ -177,6 +178,19 @@ module mmu_walker
   assign guest_index = table_index(level, vpn[35:0]);
   assign host_index  = table_index(host_level, guest_page[35:0]);
 
+  // GROUP LINE
+  // HTAB x 4096 + 128 x group, as a line address, with the upper half
+  // chosen by the carry of the lower one.
+  logic [20:0] group_line_low;
+  logic [19:0] group_line_plain;
+  logic [19:0] group_line_carry;
+  logic [19:0] group_line_high;
+
+  assign group_line_low   = {1'b0, table_page[19:0]} + {1'b0, guest_page[24:5]};
+  assign group_line_plain = table_page[39:20] + {13'd0, guest_page[31:25]};
+  assign group_line_carry = table_page[39:20] + {13'd0, guest_page[31:25]} + 20'd1;
+  assign group_line_high  = group_line_low[20] ? group_line_carry : group_line_plain;
+
   // NESTED LEAF
   logic [1:0]  final_size;
   assign final_size = (host_size < leaf_size) ? host_size : leaf_size;
@@ -228,7 +242,8 @@ module mmu_walker
             state              <= CONTEXT;
             read_valid         <= 1'b1;
             read_format        <= FORMAT_CONTEXT;
-            read_select        <= {start_context[1:0], 1'b0};
+            read_chunk         <= 4'(1) << start_context[1:0];
+            read_half          <= 1'b0;
             read_address       <= {ctx_base, start_context[7:2]};
             probing            <= 1'b1;
             walk_probe_pending <= 1'b1;
@@ -308,7 +323,8 @@ module mmu_walker
             read_valid   <= 1'b1;
             read_format  <= FORMAT_RADIX;
             read_address <= {table_page, guest_index[8:3]};
-            read_select  <= guest_index[2:0];
+            read_chunk   <= 4'(1) << guest_index[2:1];
+            read_half    <= guest_index[0];
           end
           else if (held_ready) begin
             held_ready <= 1'b0;
@@ -382,7 +398,8 @@ module mmu_walker
             read_valid   <= 1'b1;
             read_format  <= FORMAT_RADIX;
             read_address <= {host_page, host_index[8:3]};
-            read_select  <= host_index[2:0];
+            read_chunk   <= 4'(1) << host_index[2:1];
+            read_half    <= host_index[0];
           end
           else if (held_ready) begin
             held_ready <= 1'b0;
@@ -441,7 +458,7 @@ module mmu_walker
             launch       <= 1'b0;
             read_valid   <= 1'b1;
             read_format  <= FORMAT_HASHED;
-            read_address <= {table_page, 6'd0} + {13'd0, guest_page[31:0], 1'b0};
+            read_address <= {group_line_high, group_line_low[19:0], guest_page[4:0], 1'b0};
           end
           else if (held_ready) begin
             held_ready <= 1'b0;
