@@ -120,7 +120,8 @@ proc output_net {inst pin} {
 
 set latches 0
 set lengths {}
-foreach chain $chains index [lsearch -all $chains *] {
+set index 0
+foreach chain $chains {
   set from [[$block findBTerm "scan_in\[$index\]"] getNet]
   set domain ""
   set length 0
@@ -156,18 +157,10 @@ foreach chain $chains index [lsearch -all $chains *] {
   $input disconnect
   $input connect $from
   lappend lengths $length
+  incr index
 }
 
-# Tie cells that now drive nothing go.
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  set out [lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0]
-  set net [$out getNet]
-  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-  }
-}
+remove_idle_ties
 
 # CHAIN REPORT
 set shortest [tcl::mathfunc::min {*}$lengths]

@@ -42,15 +42,7 @@ foreach inst [$block getInsts] {
 }
 puts "$gates clock gate test enables moved to scan_en"
 
-# Tie cells that now drive nothing go.
-foreach inst [$block getInsts] {
-  if {![string match TIE* [[$inst getMaster] getName]]} continue
-  set net [[lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0] getNet]
-  if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
-    odb::dbInst_destroy $inst
-    if {$net ne "NULL"} { odb::dbNet_destroy $net }
-  }
-}
+remove_idle_ties
 
 global_connect
 stage_hook scan_swap_end

@@ -47,6 +47,19 @@ proc stage_hook {name} {
   }
 }
 
+# Removes tie cells whose output drives nothing, with their nets.
+proc remove_idle_ties {} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match TIE* [[$inst getMaster] getName]]} continue
+    set out [lindex [lmap pin [$inst getITerms] { if {[$pin isOutputSignal]} { set pin } else continue }] 0]
+    set net [$out getNet]
+    if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} { odb::dbNet_destroy $net }
+    }
+  }
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
 }
