@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench runs are those of tb/README.rst. Flow runs are named by their record in runs/.
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench runs are those of tb/README.rst, chosen with ``+test=NAME``. The message model is model/messages.m. Flow runs are named by their record in runs/.
 
 .. list-table::
    :header-rows: 1
@@ -16,32 +16,32 @@ The plan was reviewed against the statement of work before any design work, by w
      - Both L1 readies high in one cycle with both ports valid accept two lookups for one c+1 slot, and a refill that wins c+1 pushes an accepted lookup back too. The loser answers at c+6. A same-cycle valid-to-ready path would have only 1,250 - 500 - 500 - 40 = 210 ps.
      - serious
      - The c+1 slot is granted at the end of c-1 from registered requests and a round-robin token. The readies are those grants, so at most one is high, and both are low before a slot that a walk answer, replay or invalidation has claimed.
-     - ``workload`` (``hit_latency_cycles`` and ``lookups_per_cycle`` with both ports busy, then mixed with refills and invalidations)
+     - ``+test=workload`` (``hit_latency_cycles`` and ``lookups_per_cycle`` with both ports busy, then held pages hitting at c+5 among refills and invalidations), and the bench's check of the readies in every run
    * - 2
      - A walker restarted by an invalidation sends its root read with the id of a level-2 read still out. The level-2 line returns first and is taken as the root table, so a wrong RPN is refilled. A core reset that erases the record of a read in flight does the same.
      - serious
      - One read in flight per walker, walks never restart (row 3), and ``rst_n`` is asserted only together with the reset of the L2's walk-read interface, an integration rule in the specification.
-     - ``walk_stress`` (late and reordered responses, core reset with reads in flight), ``core_reset``
+     - ``+test=walk_stress`` (late and reordered responses, a core reset with reads in flight), ``+test=core_reset`` (a reset during late walk responses), and the message model's one-read-per-walker invariant
    * - 3
      - A cold nested walk of 25 reads at 13 to 20 cycles each takes 300 to 500 cycles. Address invalidations from other cores every 100 to 400 cycles restart it each time, so its miss and every miss waiting on it never answer.
      - serious
      - Walks are not restarted. A walk in flight at an invalidation finishes, answers the misses accepted before it, and writes nothing into the arrays or the two caches.
-     - ``walk_stress`` (steady invalidations during nested walks, every lookup answered within a bound), ``inv_race``, and the deadlock check of the message model
+     - ``+test=walk_stress`` (steady invalidations during cold nested walks, every lookup answered within 5,000 cycles), and the message model's liveness check with a read and an invalidation arriving together
    * - 4
      - A guest frees a level-1 table after an address invalidation, but the walk cache still points at it, so the next walk reads data as a table entry and refills a removed translation. The guest-to-host cache is indexed by guest-real address, which no invalidation carries.
      - serious
      - Both caches keep their valid bits in flops. An address invalidation clears the walk-cache entries that its address indexes, and context and all invalidations clear both caches. The hypervisor sends a context or all invalidation after it changes host tables.
-     - ``nested_caches``
+     - ``+test=nested_caches``
    * - 5
      - With ``rst_n`` alone in mid-traffic, the counters' clock gate opens only on a counted event or a write, so the clear is never clocked and a read after reset returns the old count. At power-on a walker gate enabled by an unknown busy flop never passes the reset.
      - serious
      - Every unit clock gate ORs its unit's reset into its functional enable.
-     - ``core_reset`` (counters read right after ``rst_n``), and the four-state simulation after reset
+     - ``+test=core_reset`` (counters read right after ``rst_n``), and the bench's check that no control output is unknown after reset, run in a four-state simulator
    * - 6
      - Responses have no ready and the c+5 register is busy with hits, so a walk that faults either loses its response or replays its miss, which misses, walks, faults and loops. B1 would loop the same way, since its double hit stays after the refill.
      - serious
      - Every walk ends in a pipeline slot of its own that carries port, id and result to the c+5 register, and writes the arrays only on success. Waiters are replayed after a refill and get the same fault after a fault.
-     - ``faults`` (each fault kind, with waiters on the same page), and a B1 case once the ECO patch exists
+     - ``+test=faults`` (every fault code, with waiters on the same page from both ports, and a second walk after each walk fault), and a B1 case once the ECO patch exists
    * - 7
      - A macro clock pin (25 fF) hung on a leaf that drives 18 fF moves that leaf by about 45 ps at SS and lifts its slew above the 60 ps limit at TT, and the tree is frozen for the ECO.
      - serious
@@ -51,22 +51,22 @@ The plan was reviewed against the statement of work before any design work, by w
      - In B1 a 4 KB and a 64 KB entry of one page both hit, and the walk refills the 64 KB array into its victim way while the page is already in the other way. A one-hot way select then ORs two RPNs.
      - serious
      - A refill writes the way that already holds the page if the probe saw it, and the way select is priority-encoded.
-     - ``array_rules`` (refill of a page already held, a page in two sizes), and the B1 case
+     - ``+test=array_rules`` (refills of a page already held, a page held in two and three sizes), and the B1 case
    * - 9
      - Back-to-back refills to one set pick the same victim, because the pseudo-LRU bits were updated at c+4.
      - minor
      - A refill updates the pseudo-LRU bits in its own slot.
-     - ``array_rules`` (four refills to one 4 KB set)
+     - ``+test=array_rules`` (four refills to one 4 KB set, two to one 64 KB and one 2 MB set)
    * - 10
      - The 1 GB array had no replacement policy.
      - minor
      - A 15-bit tree pseudo-LRU.
-     - ``array_rules`` (seventeen 1 GB pages)
+     - ``+test=array_rules`` (seventeen 1 GB pages)
    * - 11
      - The walk read count left out the context-table read (25 reads, not 24).
      - minor
      - Corrected in the plan and the specification.
-     - ``nested_caches`` (cold nested walks, which the reference model bounds at 25 reads)
+     - ``+test=nested_caches``, and the bench's limit of 25 reads per walk in every run
    * - 12
      - The synthesis ceiling of 100,000 cells lets a netlist three times the planned size pass.
      - minor
@@ -81,7 +81,7 @@ The plan was reviewed against the statement of work before any design work, by w
      - The fill bus may be one bit short.
      - minor
      - No change. The 552 bits include the valid, which gates the stage's clock, and the specification says so.
-     - ``fill_stage``
+     - ``+test=fill_stage``
    * - 15
      - The plan said that the kit has no model for the 128x64 macro.
      - minor
