@@ -1,0 +1,22 @@
+# PROJECT CHECKS
+# The netlist is that of placement unless given on the command line.
+CHECK_NETLIST ?= $(BUILD)/5_place.v
+CHECK_LOGS = build/checks
+
+# A bad case passes when its check fails with both lines given.
+expect_fail = mkdir -p $(CHECK_LOGS) && ! $(1) > $(CHECK_LOGS)/$(2).log 2>&1 \
+  && grep -q $(3) $(CHECK_LOGS)/$(2).log && grep -q $(4) $(CHECK_LOGS)/$(2).log \
+  && echo "$(2): fails as it must" || { cat $(CHECK_LOGS)/$(2).log; exit 1; }
+
+.PHONY: checks checks-bad check-scan check-scan-bad
+
+checks: check-scan
+
+checks-bad: check-scan-bad
+
+check-scan: $(CHECK_NETLIST)
+	scripts/check_scan_shift $(CHECK_NETLIST)
+
+# BAD CASES
+check-scan-bad:
+	$(call expect_fail,scripts/check_scan_shift tests/cases/scan_shift_bad/netlist.v --build $(CHECK_LOGS)/scan_bad,scan_bad,'^FAIL chain 3:','check_scan_shift: 2 failures')
