@@ -8,15 +8,21 @@ expect_fail = mkdir -p $(CHECK_LOGS) && ! $(1) > $(CHECK_LOGS)/$(2).log 2>&1 \
   && grep -q $(3) $(CHECK_LOGS)/$(2).log && grep -q $(4) $(CHECK_LOGS)/$(2).log \
   && echo "$(2): fails as it must" || { cat $(CHECK_LOGS)/$(2).log; exit 1; }
 
-.PHONY: checks checks-bad check-scan check-scan-bad
+.PHONY: checks checks-bad check-scan check-xstate check-scan-bad check-xstate-bad
 
-checks: check-scan
+checks: check-scan check-xstate
 
-checks-bad: check-scan-bad
+checks-bad: check-scan-bad check-xstate-bad
 
 check-scan: $(CHECK_NETLIST)
 	scripts/check_scan_shift $(CHECK_NETLIST)
 
+check-xstate: $(CHECK_NETLIST)
+	scripts/check_xstate --netlist $(CHECK_NETLIST)
+
 # BAD CASES
 check-scan-bad:
 	$(call expect_fail,scripts/check_scan_shift tests/cases/scan_shift_bad/netlist.v --build $(CHECK_LOGS)/scan_bad,scan_bad,'^FAIL chain 3:','check_scan_shift: 2 failures')
+
+check-xstate-bad:
+	$(call expect_fail,scripts/check_xstate --patch tests/cases/xstate_bad/walker_gate_without_reset.patch --build $(CHECK_LOGS)/xstate_bad,xstate_bad,'^FAIL rtl: walk_req_valid unknown','^PASS rtl: walk_rsp_ready known')
