@@ -1,6 +1,7 @@
 # PROJECT CHECKS
-# The netlist is that of placement unless given on the command line.
+# The netlist and DEF are those of placement unless given on the command line.
 CHECK_NETLIST ?= $(BUILD)/5_place.v
+CHECK_DEF ?= $(BUILD)/5_place.def
 CHECK_LOGS = build/checks
 
 # A bad case passes when its check fails with both lines given.
@@ -8,11 +9,11 @@ expect_fail = mkdir -p $(CHECK_LOGS) && ! $(1) > $(CHECK_LOGS)/$(2).log 2>&1 \
   && grep -q $(3) $(CHECK_LOGS)/$(2).log && grep -q $(4) $(CHECK_LOGS)/$(2).log \
   && echo "$(2): fails as it must" || { cat $(CHECK_LOGS)/$(2).log; exit 1; }
 
-.PHONY: checks checks-bad check-scan check-xstate check-scan-bad check-xstate-bad
+.PHONY: checks checks-bad check-scan check-xstate check-targets check-scan-bad check-xstate-bad check-targets-bad
 
-checks: check-scan check-xstate
+checks: check-scan check-xstate check-targets
 
-checks-bad: check-scan-bad check-xstate-bad
+checks-bad: check-scan-bad check-xstate-bad check-targets-bad
 
 check-scan: $(CHECK_NETLIST)
 	scripts/check_scan_shift $(CHECK_NETLIST)
@@ -20,9 +21,15 @@ check-scan: $(CHECK_NETLIST)
 check-xstate: $(CHECK_NETLIST)
 	scripts/check_xstate --netlist $(CHECK_NETLIST)
 
+check-targets: $(CHECK_DEF)
+	scripts/check_targets $(CHECK_DEF)
+
 # BAD CASES
 check-scan-bad:
 	$(call expect_fail,scripts/check_scan_shift tests/cases/scan_shift_bad/netlist.v --build $(CHECK_LOGS)/scan_bad,scan_bad,'^FAIL chain 3:','check_scan_shift: 2 failures')
 
 check-xstate-bad:
 	$(call expect_fail,scripts/check_xstate --patch tests/cases/xstate_bad/walker_gate_without_reset.patch --build $(CHECK_LOGS)/xstate_bad,xstate_bad,'^FAIL rtl: walk_req_valid unknown','^PASS rtl: walk_rsp_ready known')
+
+check-targets-bad:
+	$(call expect_fail,scripts/check_targets tests/cases/targets_bad/placed.def --floorplan-log tests/cases/targets_bad/floorplan.txt,targets_bad,'^FAIL starting utilization 25','^FAIL SLVT 50')
