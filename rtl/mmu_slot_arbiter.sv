@@ -91,8 +91,11 @@ module mmu_slot_arbiter
     end
   end
 
+  // At most one slot owner, once the reset has reached this unit
   always_ff @(posedge clk) begin
-    assert ((grant_next & (grant_next - 1'b1)) == '0);
+    if (!reset) begin
+      assert ((grant_next & (grant_next - 1'b1)) == '0);
+    end
   end
 
   assign l1i_req_ready = grant.l1i;
