@@ -73,5 +73,7 @@ check-floorplan-bad:
 
 ci-flow: place equiv early check-floorplan
 
+include scripts/checks.mk
+
 clean-flow:
 	rm -rf $(BUILD)
