@@ -9,6 +9,7 @@ module mmu_walk_arbiter #(
   input  logic [WALKERS-1:0]       read_valid,
   input  logic [WALKERS-1:0][45:0] read_address,
   output logic [WALKERS-1:0]       read_taken,
+  output logic [WALKERS-1:0]       read_accepted,    // by the L2, in this cycle
 
   // WALK REQUEST PORT
   output logic                     walk_req_valid,
@@ -49,6 +50,12 @@ module mmu_walk_arbiter #(
         chosen_address = chosen_address | read_address[w];
         chosen_id      = chosen_id | 3'(w);
       end
+    end
+  end
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      read_accepted[w] = walk_req_valid && walk_req_ready && walk_req_id == 3'(w);
     end
   end
 

@@ -14,7 +14,7 @@ module mmu_walk_response #(
   input  logic                     walk_rsp_error,
 
   // WALKERS
-  input  logic [WALKERS-1:0]       waiting,         // a read is outstanding
+  input  logic [WALKERS-1:0]       read_accepted,   // a read was taken by the L2
   input  logic [WALKERS-1:0][1:0]  read_format,
   input  logic [WALKERS-1:0][3:0]  read_chunk,      // one-hot 128-bit entry
   input  logic [WALKERS-1:0]       read_half,       // upper 64 bits of it
@@ -32,23 +32,33 @@ module mmu_walk_response #(
   localparam logic [1:0] FORMAT_CONTEXT = 2'd0;
   localparam logic [1:0] FORMAT_HASHED  = 2'd2;
 
-  logic [WALKERS-1:0] line_owner;      // one-hot walk_rsp_id of a taken line
+  logic [WALKERS-1:0] outstanding;     // a read taken by the L2 is unanswered
+  logic [WALKERS-1:0] answer;
+  logic [WALKERS-1:0] line_owner;      // one-hot owner of the registered line
   logic [511:0]       line;
   logic               line_error;
 
   // RESPONSE REGISTER
-  // Only the id is decoded ahead of the register, so that the field select
-  // below starts from a one-hot owner.
+  // A line counts only for a walker whose read the L2 took in an earlier
+  // cycle. Others are not expected and are dropped. Only this id check is
+  // made ahead of the register, so that the field select below starts from
+  // a one-hot owner.
   assign walk_rsp_ready = !reset && !sweep_busy;
+
+  always_comb begin
+    for (int w = 0; w < WALKERS; w++) begin
+      answer[w] = walk_rsp_valid && walk_rsp_ready && walk_rsp_id == 3'(w) && outstanding[w];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      line_owner <= '0;
+      outstanding <= '0;
+      line_owner  <= '0;
     end
     else begin
-      for (int w = 0; w < WALKERS; w++) begin
-        line_owner[w] <= walk_rsp_valid && walk_rsp_ready && walk_rsp_id == 3'(w);
-      end
+      outstanding <= (outstanding & ~answer) | read_accepted;
+      line_owner  <= answer;
     end
   end
 
@@ -59,9 +69,7 @@ module mmu_walk_response #(
     end
   end
 
-  // OWNER OF THE LINE
-  // A line for a walker with no read outstanding is dropped.
-  logic [WALKERS-1:0] owner;
+  // FIELDS OF THE OWNER
   logic [1:0]         format;
   logic [3:0]         chunk_wanted;
   logic               half;
@@ -69,8 +77,6 @@ module mmu_walk_response #(
   logic [15:0]        pidx;
   logic [1:0]         size;
   logic               secondary;
-
-  assign owner = line_owner & waiting;
 
   always_comb begin
     format    = '0;
@@ -138,7 +144,7 @@ module mmu_walk_response #(
     endcase
   end
 
-  assign entry_valid = owner;
+  assign entry_valid = line_owner;
   assign entry_error = line_error;
 
   // ERROR EVENT
@@ -147,7 +153,7 @@ module mmu_walk_response #(
       ev_walk_error <= 1'b0;
     end
     else begin
-      ev_walk_error <= owner != '0 && line_error;
+      ev_walk_error <= line_owner != '0 && line_error;
     end
   end
 

@@ -62,7 +62,7 @@ module mmu_walk_unit
   logic [WALKERS-1:0]        read_valid;
   logic [WALKERS-1:0][45:0]  read_address;
   logic [WALKERS-1:0]        read_taken;
-  logic [WALKERS-1:0]        waiting;
+  logic [WALKERS-1:0]        read_accepted;
   logic [WALKERS-1:0][1:0]   read_format;
   logic [WALKERS-1:0][3:0]   read_chunk;
   logic [WALKERS-1:0]        read_half;
@@ -170,7 +170,6 @@ module mmu_walk_unit
       .read_valid          (read_valid[w]),
       .read_address        (read_address[w]),
       .read_taken          (read_taken[w]),
-      .waiting             (waiting[w]),
       .read_format         (read_format[w]),
       .read_chunk          (read_chunk[w]),
       .read_half           (read_half[w]),
@@ -216,6 +215,7 @@ module mmu_walk_unit
     .read_valid     (read_valid),
     .read_address   (read_address),
     .read_taken     (read_taken),
+    .read_accepted  (read_accepted),
     .walk_req_valid (walk_req_valid),
     .walk_req_ready (walk_req_ready),
     .walk_req_addr  (walk_req_addr),
@@ -234,7 +234,7 @@ module mmu_walk_unit
     .walk_rsp_data  (walk_rsp_data),
     .walk_rsp_id    (walk_rsp_id),
     .walk_rsp_error (walk_rsp_error),
-    .waiting        (waiting),
+    .read_accepted  (read_accepted),
     .read_format    (read_format),
     .read_chunk     (read_chunk),
     .read_half      (read_half),

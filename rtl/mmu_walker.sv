@@ -26,7 +26,6 @@ module mmu_walker
   output logic         read_valid,
   output logic [45:0]  read_address,
   input  logic         read_taken,
-  output logic         waiting,
   output logic [1:0]   read_format,
   output logic [3:0]   read_chunk,        // one-hot 128-bit entry of the line
   output logic         read_half,         // upper 64 bits of that entry
@@ -125,7 +124,6 @@ module mmu_walker
   logic [3:0]  leaf_rwxu;
   logic [7:0]  leaf_attr;
   logic        launch;            // build the read of the state from the registers
-  logic        read_wait;
   logic [55:0] held;              // entry of the last read, radix format
   logic        held_ready;
   logic        held_error;
@@ -201,7 +199,6 @@ module mmu_walker
       state              <= IDLE;
       launch             <= 1'b0;
       read_valid         <= 1'b0;
-      read_wait          <= 1'b0;
       held_ready         <= 1'b0;
       probing            <= 1'b0;
       walk_probe_pending <= 1'b0;
@@ -214,10 +211,8 @@ module mmu_walker
       // handshakes
       if (read_taken) begin
         read_valid <= 1'b0;
-        read_wait  <= 1'b1;
       end
       if (entry_valid) begin
-        read_wait  <= 1'b0;
         held_ready <= 1'b1;
       end
       if (walk_probe_taken) begin
@@ -522,7 +517,6 @@ module mmu_walker
   // OUTPUTS
   assign busy             = state != IDLE;
   assign result_ready     = state == DONE;
-  assign waiting          = read_wait;
   assign hash_vsid        = {walk_context, vpn[39:16]};
   assign hash_pidx        = page_index;
   assign hash_size        = hashed_size;
