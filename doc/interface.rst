@@ -226,7 +226,7 @@ Access types
 
 ``req_access[1:0]`` is 0 for a load, 1 for a store, 2 for an instruction fetch; 3 is not a legal access type. ``req_access[2]`` is 1 for a privileged access and 0 for a user access.
 
-A translation allows the access when the leaf grants it: a load needs R, a store needs W, a fetch needs X, and a user access also needs U. A privileged access ignores U. An illegal access type faults with code 7, without a lookup of the arrays' result. A permission fault is not a walk fault: the translation is still held in the arrays, and the next request to the page is checked with its own access type.
+A translation allows the access when the leaf grants it: a load needs R, a store needs W, a fetch needs X, and a user access also needs U. A privileged access ignores U. An illegal access type is answered in cycle c+5 with fault 7, whatever the arrays hold, and counts as neither a hit nor a miss. A permission fault is not a walk fault: the translation is still held in the arrays, and the next request to the page is checked with its own access type.
 
 Fault codes
 ~~~~~~~~~~~
@@ -409,7 +409,7 @@ An entry matches when V is set, H equals the group it is found in (0 in the prim
 Walk port
 ~~~~~~~~~
 
-Each walker has at most one read outstanding, and ``walk_req_id`` is its number, so responses may return in any order and at any distance. A walker that issued a read waits for its response however long it takes. ``walk_rsp_ready`` is high whenever the core domain is out of reset and the reset sweep is over. A response whose id has no read outstanding is not expected and is ignored.
+A read request holds ``walk_req_valid``, ``walk_req_addr`` and ``walk_req_id`` until ``walk_req_ready`` takes it. Each walker has at most one read outstanding, and ``walk_req_id`` is its number, so responses may return in any order and at any distance. A walker that issued a read waits for its response however long it takes. ``walk_rsp_ready`` is high whenever the core domain is out of reset and the reset sweep is over. A response whose id has no read outstanding is not expected and is ignored.
 
 Integration rule: ``rst_n`` is asserted only together with the reset of the L2's walk-read interface, so no walk response crosses a core reset. A synchronous reset erases the record of reads in flight, so a response that did cross one could be taken as the answer to a later read.
 
@@ -491,7 +491,7 @@ Invalidations
    * - all (2, 3)
      - Every array entry is made invalid. The walk cache and the guest-to-host cache are emptied.
 
-A lookup accepted in the same cycle in which ``inv_valid`` is high, or earlier, is ordered before the invalidation and may return the old translation. From the next cycle on both readies stay low until the queue is empty and the last invalidation has been written, so every lookup accepted later sees it. The hypervisor sends a context or all invalidation after it changes host tables, because the guest-to-host cache is indexed by guest-real address, which no invalidation carries.
+A lookup accepted in the same cycle in which ``inv_valid`` is high, or earlier, is ordered before the invalidation and may return the old translation. An address invalidation takes three pipeline slots, a context invalidation 512 and an invalidate-all 256; walk answers and replays may come between them. From the next cycle on both readies stay low until the queue is empty and the last invalidation has been written, so every lookup accepted later sees it. The hypervisor sends a context or all invalidation after it changes host tables, because the guest-to-host cache is indexed by guest-real address, which no invalidation carries.
 
 A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Misses accepted after the invalidation never wait on it.
 
@@ -521,7 +521,7 @@ Requests that meet
 Registers
 ---------
 
-Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the core domain. A read of an address not listed returns 0 with SLVERR; a write to it has no effect and returns SLVERR. Writes to read-only registers have no effect and return OKAY. ``axi_wstrb`` selects the bytes that a write changes. Counters count events of the core domain, wrap at 2\ :sup:`32` and keep counting through AXI4-Lite reset.
+Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the core domain. A read of an address not listed returns 0 with SLVERR; a write to it has no effect and returns SLVERR. Writes to read-only registers have no effect and return OKAY. ``axi_wstrb`` selects the bytes that a write changes. Counters count events of the core domain, wrap at 2\ :sup:`32` and keep counting through AXI4-Lite reset. Every accepted L1 request counts once in ``CNT_LOOKUP`` and, unless its access type is illegal, once in either ``CNT_HIT`` or ``CNT_MISS``, by the outcome of the probe that answers it or sends it to a walker. A probe that is looked up again after a refill counts only once. Counters and status bits follow their events by one or two cycles.
 
 .. list-table::
    :header-rows: 1
@@ -617,4 +617,6 @@ Each reset port passes through a two-flop synchronizer in its own domain, so a r
    * - ``rst_n``
      - Returns the registers to their reset values, clears the counters and ``fill_out_valid``, aborts walks and drops queued misses and invalidations without responses, then sweeps every entry of the twelve SRAMs and the 1 GB array invalid, which takes 256 cycles. ``STATUS.SWEEP`` is set during the sweep.
 
-No port accepts a transfer while the logic behind it is in reset. ``l1i_req_ready``, ``l1d_req_ready`` and ``walk_rsp_ready`` are low during core reset and the sweep. Every AXI4-Lite ready is low while either domain is in reset. Invalidations that arrive during core reset or the sweep are ignored, which loses nothing because the sweep empties everything. After the sweep the first L1 ready rises in the first cycle that it can.
+No port accepts a transfer while the logic behind it is in reset. ``l1i_req_ready``, ``l1d_req_ready`` and ``walk_rsp_ready`` are low during core reset and the sweep. Every AXI4-Lite ready is low while either domain is in reset. Invalidations that arrive during core reset or the sweep are ignored, which loses nothing because the sweep empties everything. The sweep ends 256 cycles after the core reset is released inside the block, and a request that is held from then on is accepted about 260 cycles after ``rst_n`` rises.
+
+A write on AXI4-Lite whose address and data were both taken before ``rst_n`` falls still gets its response, but the register write is lost if the core domain is already in reset when it is carried out. A write or read that has not been taken waits, with the readies low, until the core reset ends. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.
