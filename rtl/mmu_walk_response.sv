@@ -40,9 +40,10 @@ module mmu_walk_response #(
 
   // RESPONSE REGISTER
   // A line counts only for a walker whose read the L2 took in an earlier
-  // cycle. Others are not expected and are dropped. Only this id check is
-  // made ahead of the register, so that the field select below starts from
-  // a one-hot owner.
+  // cycle. Others are not expected and are dropped. The owner's entry choice
+  // and hashed key are selected by walk_rsp_id ahead of the register, so
+  // that the 512-bit line is the only input of the select below. Those
+  // fields stay constant while the owner's read is outstanding.
   assign walk_rsp_ready = !reset && !sweep_busy;
 
   always_comb begin
@@ -70,31 +71,33 @@ module mmu_walk_response #(
   end
 
   // FIELDS OF THE OWNER
-  logic [1:0]         format;
-  logic [3:0]         chunk_wanted;
-  logic               half;
-  logic [31:0]        vsid;
-  logic [15:0]        pidx;
-  logic [1:0]         size;
-  logic               secondary;
+  logic [1:0]  format;
+  logic [3:0]  chunk_wanted;
+  logic        half;
+  logic [31:0] vsid;
+  logic [15:0] pidx;
+  logic [1:0]  size;
+  logic        secondary;
 
-  always_comb begin
-    format    = '0;
-    chunk_wanted = '0;
-    half      = 1'b0;
-    vsid      = '0;
-    pidx      = '0;
-    size      = '0;
-    secondary = 1'b0;
-    for (int w = 0; w < WALKERS; w++) begin
-      if (line_owner[w]) begin
-        format    = format | read_format[w];
-        chunk_wanted = chunk_wanted | read_chunk[w];
-        half      = half | read_half[w];
-        vsid      = vsid | hash_vsid[w];
-        pidx      = pidx | hash_pidx[w];
-        size      = size | hash_size[w];
-        secondary = secondary | hash_secondary[w];
+  always_ff @(posedge clk) begin
+    if (walk_rsp_valid) begin
+      format       <= '0;
+      chunk_wanted <= '0;
+      half         <= 1'b0;
+      vsid         <= '0;
+      pidx         <= '0;
+      size         <= '0;
+      secondary    <= 1'b0;
+      for (int w = 0; w < WALKERS; w++) begin
+        if (walk_rsp_id == 3'(w)) begin
+          format       <= read_format[w];
+          chunk_wanted <= read_chunk[w];
+          half         <= read_half[w];
+          vsid         <= hash_vsid[w];
+          pidx         <= hash_pidx[w];
+          size         <= hash_size[w];
+          secondary    <= hash_secondary[w];
+        end
       end
     end
   end

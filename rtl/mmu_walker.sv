@@ -129,7 +129,8 @@ module mmu_walker
   logic        held_error;
   logic        probing;
   logic        walk_probe_pending;
-  logic [1:0]  probe_level;
+  logic [1:0]  probe_level;       // level of the next probe to send
+  logic [1:0]  result_level;      // level of the next probe result
   logic        walk_found;
   logic        walk_write_pending;
   logic        host_probe_pending;
@@ -216,7 +217,8 @@ module mmu_walker
         held_ready <= 1'b1;
       end
       if (walk_probe_taken) begin
-        walk_probe_pending <= 1'b0;
+        walk_probe_pending <= probe_level != 2'd3;
+        probe_level        <= probe_level + 2'd1;
       end
       if (walk_write_taken) begin
         walk_write_pending <= 1'b0;
@@ -243,6 +245,7 @@ module mmu_walker
             probing            <= 1'b1;
             walk_probe_pending <= 1'b1;
             probe_level        <= 2'd1;
+            result_level       <= 2'd1;
             walk_found         <= 1'b0;
             walk_write_pending <= 1'b0;
             host_probe_pending <= 1'b0;
@@ -254,20 +257,20 @@ module mmu_walker
         end
 
         CONTEXT: begin
-          // walk-cache probes, deepest level first
-          if (walk_result_valid) begin
+          // walk-cache probes, deepest level first and back to back
+          // The results return in order. After a hit the probes still in
+          // the cache are let go, and their results are ignored.
+          if (walk_result_valid && probing) begin
+            result_level <= result_level + 2'd1;
             if (walk_result_hit) begin
-              walk_found <= 1'b1;
-              table_page <= walk_result_pointer;
-              level      <= {1'b0, probe_level};
-              probing    <= 1'b0;
+              walk_found         <= 1'b1;
+              table_page         <= walk_result_pointer;
+              level              <= {1'b0, result_level};
+              probing            <= 1'b0;
+              walk_probe_pending <= 1'b0;
             end
-            else if (probe_level == 2'd3) begin
+            else if (result_level == 2'd3) begin
               probing <= 1'b0;
-            end
-            else begin
-              probe_level        <= probe_level + 2'd1;
-              walk_probe_pending <= 1'b1;
             end
           end
 
