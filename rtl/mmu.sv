@@ -120,9 +120,9 @@ module mmu #(
     fill_reset   <= !core_reset_n;
   end
 
-  always_ff @(posedge axi_clk) begin
-    axi_reset <= !axi_reset_n;
-  end
+  // The AXI4-Lite domain is a few flops beside its synchronizer, so it takes
+  // the synchronizer's output directly and its readies close without delay.
+  assign axi_reset = !axi_reset_n;
 
   // SCAN
   // The chains are stitched in the layout.
@@ -170,6 +170,7 @@ module mmu #(
 
   logic         ev_lookup;
   logic         ev_hit;
+  logic         ev_miss;
   logic         ev_fault;
   logic         ev_inv;
   logic         ev_inv_overflow;
@@ -285,6 +286,7 @@ module mmu #(
     .miss_request       (miss_request),
     .ev_lookup          (ev_lookup),
     .ev_hit             (ev_hit),
+    .ev_miss            (ev_miss),
     .ev_fault           (ev_fault)
   );
 
@@ -352,7 +354,7 @@ module mmu #(
     .axi_rresp       (axi_rresp),
     .ev_lookup       (ev_lookup),
     .ev_hit          (ev_hit),
-    .ev_miss         (miss_valid),
+    .ev_miss         (ev_miss),
     .ev_walk_done    (ev_walk_done),
     .ev_fault        (ev_fault),
     .ev_inv          (ev_inv),

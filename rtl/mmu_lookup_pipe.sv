@@ -53,6 +53,7 @@ module mmu_lookup_pipe
   // EVENTS
   output logic         ev_lookup,
   output logic         ev_hit,
+  output logic         ev_miss,
   output logic         ev_fault
 );
 
@@ -151,6 +152,7 @@ module mmu_lookup_pipe
   end
 
   assign entering_kind.lookup    = (grant.l1i && l1i_req_valid) || (grant.l1d && l1d_req_valid) || grant.replay;
+  assign entering_kind.replay    = grant.replay;
   assign entering_kind.done      = grant.done && done_valid;
   assign entering_kind.probe     = grant.probe;
   assign entering_kind.clear     = grant.clear;
@@ -695,11 +697,14 @@ module mmu_lookup_pipe
     if (reset) begin
       ev_lookup <= 1'b0;
       ev_hit    <= 1'b0;
+      ev_miss   <= 1'b0;
       ev_fault  <= 1'b0;
     end
     else begin
       ev_lookup <= (grant.l1i && l1i_req_valid) || (grant.l1d && l1d_req_valid);
-      ev_hit    <= lookup_hit;
+      // a lookup counts once, by its first probe
+      ev_hit    <= lookup_hit && !kind4.replay;
+      ev_miss   <= lookup_miss && !kind4.replay;
       ev_fault  <= respond && answer.fault;
     end
   end

@@ -82,6 +82,7 @@ package mmu_pkg;
   // WORK OF A SLOT IN THE PIPELINE
   typedef struct packed {
     logic lookup;
+    logic replay;     // lookup taken again after a refill of its page
     logic done;
     logic probe;
     logic clear;
