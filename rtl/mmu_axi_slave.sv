@@ -50,6 +50,13 @@ module mmu_axi_slave (
   logic address_held_next;
   logic data_held_next;
   logic bvalid_next;
+  logic awready_q;
+  logic wready_q;
+
+  // A reset closes the readies as soon as it leaves its synchronizer, a
+  // cycle before their flops clear.
+  assign axi_awready = awready_q & ~axi_reset & ~core_reset;
+  assign axi_wready = wready_q & ~axi_reset & ~core_reset;
 
   assign address_fire = axi_awvalid & axi_awready;
   assign data_fire = axi_wvalid & axi_wready;
@@ -66,8 +73,8 @@ module mmu_axi_slave (
       data_held <= 1'b0;
       write_request <= 1'b0;
       axi_bvalid <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
+      awready_q <= 1'b0;
+      wready_q <= 1'b0;
     end
     else begin
       address_held <= address_held_next;
@@ -75,8 +82,8 @@ module mmu_axi_slave (
       write_request <= issue;
       axi_bvalid <= bvalid_next;
       // readies stay low through either reset
-      axi_awready <= ~core_reset & ~address_held_next & ~issue & ~bvalid_next;
-      axi_wready <= ~core_reset & ~data_held_next & ~issue & ~bvalid_next;
+      awready_q <= ~core_reset & ~address_held_next & ~issue & ~bvalid_next;
+      wready_q <= ~core_reset & ~data_held_next & ~issue & ~bvalid_next;
     end
   end
 
@@ -96,7 +103,9 @@ module mmu_axi_slave (
   // READ HANDSHAKE
   logic read_fire;
   logic rvalid_next;
+  logic arready_q;
 
+  assign axi_arready = arready_q & ~axi_reset & ~core_reset;
   assign read_index = axi_araddr[11:2];
   assign read_fire = axi_arvalid & axi_arready;
   assign rvalid_next = read_fire | (axi_rvalid & ~axi_rready);
@@ -104,11 +113,11 @@ module mmu_axi_slave (
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
       axi_rvalid <= 1'b0;
-      axi_arready <= 1'b0;
+      arready_q <= 1'b0;
     end
     else begin
       axi_rvalid <= rvalid_next;
-      axi_arready <= ~core_reset & ~rvalid_next;
+      arready_q <= ~core_reset & ~rvalid_next;
     end
   end
 
