@@ -68,7 +68,18 @@
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=inv_race",
+      "+test=nested_caches",
+      "+test=hashed",
+      "+test=faults",
+      "+test=walk_stress",
+      "+test=array_rules",
+      "+test=registers",
+      "+test=fill_stage",
+      "+test=random_mix +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
