@@ -7,16 +7,29 @@ set build $::env(FLOW_BUILD)
 file mkdir $build/reports
 source flow/settings.tcl
 
-# SLOW CORNER
-foreach vt {LVT RVT SLVT} {
-  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz
-  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+# LIBRARIES
+# Stages up to placement time at the slow corner alone. Later stages name
+# their corners in FLOW_CORNERS, so that hold is repaired at the fast corner
+# while setup is still seen at the slow one.
+set kit_corners {slow SS typical TT fast FF}
+set corners slow
+if {[info exists ::env(FLOW_CORNERS)]} {
+  set corners $::env(FLOW_CORNERS)
+  define_corners {*}$corners
 }
-foreach macro $macro_masters {
-  read_liberty $lib_dir/$macro.lib
+foreach corner $corners {
+  set kit [dict get $kit_corners $corner]
+  set option [expr {[llength $corners] > 1 ? [list -corner $corner] : {}}]
+  foreach vt {LVT RVT SLVT} {
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_INVBUF_${vt}_${kit}_nldm_220122.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${kit}_nldm_211120.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_AO_${vt}_${kit}_nldm_211120.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_OA_${vt}_${kit}_nldm_211120.lib.gz
+    read_liberty {*}$option $lib_dir/asap7sc7p5t_SEQ_${vt}_${kit}_nldm_220123.lib
+  }
+  foreach macro $macro_masters {
+    read_liberty {*}$option $lib_dir/$macro.lib
+  }
 }
 
 # Reads the database of an earlier stage with the functional constraints.
