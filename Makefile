@@ -11,18 +11,28 @@ export FLOW_HOOKS = $(LAYOUT_HOOKS)
 
 SDC = $(wildcard constraints/*.sdc)
 FLOW_SETUP = flow/setup.tcl flow/settings.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+STAGE_CHECKS = flow/check_placed.tcl flow/check_macros.tcl
+
+# CONTENT STAMPS
+# A checkout lays every file anew, so a stage goes by the content of its
+# sources, not their dates. Each stamp holds the sha256 of a stage's sources and
+# is rewritten only when that changes.
+STAMPS = $(BUILD)/stamps
+stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(2) | sha256sum); \
+  [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ] || echo "$$sum" > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
 
 # Runs a step with its log, and shows the log's end when the step fails.
 run = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: all synth floorplan grid scan chains place equiv-synth equiv early check-floorplan check-floorplan-bad ci-flow clean-flow
+.PHONY: all synth floorplan grid scan chains place cts global-route route final gds pictures \
+  equiv-synth equiv early check-floorplan check-floorplan-bad check-power-sources signoff ci-flow clean-flow
 
 all: place
 
 # SYNTHESIS
 synth: $(BUILD)/synth/$(TOP).v
 
-$(BUILD)/synth/$(TOP).v: $(RTL) $(SDC) tools/synth.tcl
+$(BUILD)/synth/$(TOP).v: $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl)
 	$(call run,SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/mmu_func.sdc SYNTH_OUT=$(BUILD)/synth $(SYNTH),0_synth)
 	@grep -h "FLOW-040" $(LOGS)/0_synth.log
 
@@ -33,24 +43,86 @@ scan: $(BUILD)/3_scan.odb
 chains: $(BUILD)/4_chains.odb
 place: $(BUILD)/5_place.odb
 
-$(BUILD)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v flow/floorplan.tcl flow/check_macros.tcl $(FLOW_SETUP)
+$(BUILD)/1_floorplan.odb: $(BUILD)/synth/$(TOP).v $(call stamp,floorplan,flow/floorplan.tcl flow/check_macros.tcl $(FLOW_SETUP))
 	$(call run,NETLIST=$< $(LAYOUT) flow/floorplan.tcl,1_floorplan)
 
-$(BUILD)/2_grid.odb: $(BUILD)/1_floorplan.odb flow/power_grid.tcl $(FLOW_SETUP)
+$(BUILD)/2_grid.odb: $(BUILD)/1_floorplan.odb $(call stamp,grid,flow/power_grid.tcl $(FLOW_SETUP))
 	$(call run,$(LAYOUT) flow/power_grid.tcl,2_grid)
 
-$(BUILD)/3_scan.odb: $(BUILD)/2_grid.odb flow/scan_swap.tcl $(FLOW_SETUP)
+$(BUILD)/3_scan.odb: $(BUILD)/2_grid.odb $(call stamp,scan,flow/scan_swap.tcl $(FLOW_SETUP))
 	$(call run,$(LAYOUT) flow/scan_swap.tcl,3_scan)
 
-$(BUILD)/4_chains.odb: $(BUILD)/3_scan.odb flow/scan_chains.tcl $(FLOW_SETUP)
+$(BUILD)/4_chains.odb: $(BUILD)/3_scan.odb $(call stamp,chains,flow/scan_chains.tcl $(FLOW_SETUP))
 	$(call run,$(LAYOUT) flow/scan_chains.tcl,4_chains)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_chains.odb flow/place.tcl flow/check_placed.tcl flow/check_macros.tcl $(FLOW_SETUP)
+$(BUILD)/5_place.odb: $(BUILD)/4_chains.odb $(call stamp,place,flow/place.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
 	$(call run,$(LAYOUT) flow/place.tcl,5_place)
 	@cat $(BUILD)/reports/5_place_summary.txt
 	@grep -h "GRT-9041" $(LOGS)/5_place.log
 
 $(BUILD)/5_place.def $(BUILD)/5_place.v: $(BUILD)/5_place.odb
+
+# CLOCK TREE AND ROUTING
+# These stages time the slow, typical and fast corners together: setup is
+# repaired at the slow corner and hold at the fast one.
+LATE = FLOW_CORNERS="slow typical fast" $(LAYOUT)
+CORNERS = slow typical fast
+
+cts: $(BUILD)/6_cts.odb
+global-route: $(BUILD)/7_global_route.odb
+route: $(BUILD)/8_route.odb
+final: $(BUILD)/9_final.odb
+gds: $(BUILD)/9_final.gds
+
+# The clock pins' arrival and slew are then read one corner at a time.
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_report.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
+	$(call run,$(LATE) flow/cts.tcl,6_cts)
+	@cat $(BUILD)/reports/6_cts_summary.txt
+	@for corner in $(CORNERS); do \
+	  $(call run,FLOW_STAGE=6_cts FLOW_CORNERS=$$corner $(LAYOUT) flow/clock_report.tcl,6_cts_clock_$$corner); \
+	  grep -h " pins, " $(LOGS)/6_cts_clock_$$corner.log; \
+	done
+
+$(BUILD)/7_global_route.odb: $(BUILD)/6_cts.odb $(call stamp,global_route,flow/global_route.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
+	$(call run,$(LATE) flow/global_route.tcl,7_global_route)
+	@cat $(BUILD)/reports/7_global_route_summary.txt
+
+$(BUILD)/8_route.odb: $(BUILD)/7_global_route.odb $(call stamp,route,flow/route.tcl $(FLOW_SETUP))
+	$(call run,$(LATE) flow/route.tcl,8_route)
+
+$(BUILD)/9_final.odb: $(BUILD)/8_route.odb $(call stamp,finish,flow/finish.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
+	$(call run,$(LATE) flow/finish.tcl,9_final)
+	@cat $(BUILD)/reports/9_final_summary.txt
+
+$(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.odb
+
+# GDS
+# The cells' layouts are merged into the routed DEF. The technology file names
+# its LEFs relative to the DEF's folder, because a DEF read from elsewhere
+# loses its vias with only a warning. The SRAMs have no layout and stay empty.
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(KIT)/lef/fakeram_256x128.lef $(KIT)/lef/fakeram7_128x64.lef
+KIT_GDS = $(foreach vt,R L SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BUILD)/9_final.gds: $(BUILD)/9_final.def
+	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(KIT)/KLayout/asap7.lyt \
+	  --output $(BUILD)/klayout.lyt --lef-files $(KIT_LEFS) --reference-dir $(BUILD)
+	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(KIT_GDS)" \
+	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,9_gds)
+
+# PICTURES
+# Committed in doc/ for the README; make pictures draws them again.
+pictures: doc/layout.png doc/placement.png
+
+picture = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
+  openroad -no_init -exit flow/picture.tcl
+
+doc/layout.png: $(BUILD)/9_final.def flow/picture.tcl
+	$(call run,$(call picture,$<,$@),picture_layout)
+
+doc/placement.png: $(BUILD)/5_place.def flow/picture.tcl
+	$(call run,$(call picture,$<,$@),picture_placement)
 
 # CHECKS
 equiv-synth: $(BUILD)/synth/$(TOP).v
@@ -72,6 +144,24 @@ check-floorplan-bad:
 	! scripts/check_floorplan tests/cases/check_floorplan_bad/placed.def --settings tests/cases/check_floorplan_bad/settings.tcl
 
 ci-flow: place equiv early check-floorplan
+
+# The feed points of the drop analysis must be those that the layout gives.
+check-power-sources: $(BUILD)/9_final.def
+	scripts/power_sources --check signoff/$(TOP).toml $(BUILD)/9_final.def
+
+# SIGN-OFF
+# The whole run on the final layout, then every project check on it, each
+# run even when an earlier one fails.
+SIGNOFF_JOBS ?= $(THREADS)
+SIGNOFF_CHECKS = check-power-sources check-floorplan checks
+
+signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.v
+	@status=0; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(BUILD)/9_final.v CHECK_DEF=$(BUILD)/9_final.def || status=1; \
+	done; \
+	exit $$status
 
 include scripts/checks.mk
 

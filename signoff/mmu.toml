@@ -4,8 +4,43 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/flow/synth/mmu.v"
-def = "build/flow/6_final.def"
-gds = "build/flow/6_final.gds"
+def = "build/flow/9_final.def"
+gds = "build/flow/9_final.gds"
+
+# Feed points at the assumed core bumps, written by scripts/power_sources
+# from the final DEF, which make signoff checks against them.
+[power]
+sources.VDD = [
+  ["M9", 25.08, 26.08],
+  ["M9", 76.28, 26.08],
+  ["M9", 127.48, 26.08],
+  ["M9", 178.68, 26.08],
+  ["M9", 223.48, 26.08],
+  ["M9", 25.08, 76.08],
+  ["M9", 76.28, 76.08],
+  ["M9", 127.48, 76.08],
+  ["M9", 178.68, 76.08],
+  ["M9", 223.48, 76.08],
+  ["M9", 25.08, 126.08],
+  ["M9", 76.28, 126.08],
+  ["M9", 127.48, 126.08],
+  ["M9", 178.68, 126.08],
+  ["M9", 223.48, 126.08],
+]
+sources.VSS = [
+  ["M9", 53.88, 51.08],
+  ["M9", 98.68, 51.08],
+  ["M9", 149.88, 51.08],
+  ["M9", 201.08, 51.08],
+  ["M9", 53.88, 101.08],
+  ["M9", 98.68, 101.08],
+  ["M9", 149.88, 101.08],
+  ["M9", 201.08, 101.08],
+  ["M9", 53.88, 151.08],
+  ["M9", 98.68, 151.08],
+  ["M9", 149.88, 151.08],
+  ["M9", 201.08, 151.08],
+]
 
 [[mode]]
 name = "func"
