@@ -17,4 +17,4 @@ set hidden {}
 foreach control {"Nets/Power" "Nets/Ground" "Instances/Physical/*" "Misc/Instances/Names"} {
   lappend hidden -display_option [list $control false]
 }
-save_image -resolution 0.3 {*}$hidden $::env(PICTURE_PNG)
+save_image -resolution 0.25 {*}$hidden $::env(PICTURE_PNG)
