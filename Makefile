@@ -25,7 +25,7 @@ stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(2) | sha256sum); \
 run = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
 .PHONY: all synth floorplan grid scan chains place cts global-route route final gds pictures \
-  equiv-synth equiv early check-floorplan check-floorplan-bad check-power-sources signoff ci-flow clean-flow
+  equiv-synth equiv early check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad signoff ci-flow clean-flow
 
 all: place
 
@@ -149,6 +149,9 @@ ci-flow: place equiv early check-floorplan
 check-power-sources: $(BUILD)/9_final.def
 	scripts/power_sources --check signoff/$(TOP).toml $(BUILD)/9_final.def
 
+check-power-sources-bad:
+	$(call expect_fail,scripts/power_sources --check tests/cases/power_sources_bad/mmu.toml tests/cases/power_sources_bad/layout.def,power_sources_bad,'do not match','^VDD: ')
+
 # SIGN-OFF
 # The whole run on the final layout, then every project check on it, each
 # run even when an earlier one fails.
@@ -157,7 +160,7 @@ SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 
 signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.v
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff || status=1; \
+	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(BUILD)/9_final.v CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	done; \
