@@ -1,6 +1,6 @@
 // Second-level address translation unit of one server core.
 module mmu #(
-  parameter int WALKERS = 4
+  parameter int WALKERS = 6
 ) (
   // CLOCKS AND RESETS
   input  logic         clk,
