@@ -38,7 +38,7 @@ Message model
    * - Item
      - Size in the model
    * - Requests
-     - 4 ids, at most 2 in flight (each holds a miss-queue entry); a second run has 3 ids and 3 in flight
+     - 4 ids, at most 2 in flight because each holds one of 2 miss-queue entries (3 and 3, without the reset, in a second run)
    * - Pages
      - 2, both in one set, page *x* in context *x*
    * - Lookup array
@@ -93,7 +93,7 @@ The L2 may answer a walker from the cycle after it took its miss.
    * - Miss queue
      - 2 entries, oldest first
    * - Invalidation queue
-     - 1 entry; one invalidation at a time, except in the stream run
+     - 1 entry, one invalidation at a time except in the stream run
 
 The model fixes the internal timing below. A lookup is accepted in cycle c.
 
