@@ -170,3 +170,4 @@ include scripts/checks.mk
 
 clean-flow:
 	rm -rf $(BUILD)
+include model/model.mk
