@@ -219,7 +219,7 @@ A request is accepted in a cycle in which ``req_valid`` and ``req_ready`` are bo
 
 The lookup pipeline takes one request per cycle. When both ports hold ``req_valid`` the readies alternate, so each port gets every other cycle and the block accepts one lookup per cycle in total. Both readies are low in a cycle that precedes a pipeline slot taken by a walk completion, a miss answer or an invalidation, while an invalidation is queued or in progress, while a lookup could not get a miss-queue entry, and during reset and the reset sweep.
 
-A request accepted in cycle c that hits has its response on the same port in cycle c+5, with ``rsp_valid`` high for that one cycle. Hits on one port leave in the order of acceptance. A miss is answered later, when its walk is done, on the port that it came from, and responses of misses may overtake each other and hits. The L1 TLB tells them apart by ``rsp_id``; the block never holds two unanswered requests of one port with one id unless the L1 sent them, and it answers each accepted request exactly once.
+A request accepted in cycle c that hits has its response on the same port in cycle c+5, with ``rsp_valid`` high for that one cycle. Hits on one port leave in the order of acceptance. A miss is answered later, when its walk is done, on the port that it came from, and responses of misses may overtake each other and hits. The L1 TLB tells them apart by ``rsp_id``; the block never holds two unanswered requests of one port with one id unless the L1 sent them, and it answers each accepted request exactly once, unless a core reset comes first.
 
 Access types
 ~~~~~~~~~~~~
@@ -411,7 +411,7 @@ Walk port
 
 A read request holds ``walk_req_valid``, ``walk_req_addr`` and ``walk_req_id`` until ``walk_req_ready`` takes it. Each walker has at most one read outstanding, and ``walk_req_id`` is its number, so responses may return in any order and at any distance. A walker that issued a read waits for its response however long it takes. ``walk_rsp_ready`` is high whenever the core domain is out of reset and the reset sweep is over. A response whose id has no read outstanding is not expected and is ignored.
 
-Integration rule: ``rst_n`` is asserted only together with the reset of the L2's walk-read interface, so no walk response crosses a core reset. A synchronous reset erases the record of reads in flight, so a response that did cross one could be taken as the answer to a later read.
+Integration rule: ``rst_n`` is asserted only together with the reset of the L2's walk-read interface and the resets of both L1 TLBs, so no walk response crosses a core reset and no L1 waits for an answer that the reset dropped. A synchronous reset erases the record of reads in flight, so a response that did cross one could be taken as the answer to a later read.
 
 Arrays, misses and ordering
 ---------------------------
@@ -472,7 +472,7 @@ When a lookup hits in more than one page size, the larger page is returned. With
 Misses and walks
 ~~~~~~~~~~~~~~~~
 
-A lookup that misses everywhere joins the miss queue, whose entry is reserved before the lookup is accepted, so an accepted request is never refused later. A miss waits for a walker already walking its 4 KB page (same context and ``ea[51:12]``), or takes a free walker, or waits in the queue in order of arrival. A miss whose page was refilled after its probe read the arrays (in the last four cycles) is looked up again. A walk ends in one pipeline slot of its own, which writes the translation on success and carries the result to the response register of its miss's port. Each miss that waited on the walk is answered in a slot of its own with the walk's result and its own permission check; after a walk fault, every waiter gets the same fault code.
+A lookup that misses everywhere joins the miss queue, whose entry is reserved before the lookup is accepted, so an accepted request is never refused later. A miss waits for an earlier miss of its 4 KB page (same context and ``ea[51:12]``) that is walking or still queued, or takes a free walker, or waits in the queue in order of arrival. A miss whose page was refilled after its probe read the arrays (in the last four cycles) is looked up again, and if it misses again it is handled as a new miss. A walk ends in one pipeline slot of its own, which writes the translation on success and carries the result to the response register of its miss's port. Each miss that waited on the walk is answered in a slot of its own with the walk's result and its own permission check; after a walk fault, every waiter gets the same fault code.
 
 Invalidations
 ~~~~~~~~~~~~~
@@ -493,7 +493,7 @@ Invalidations
 
 A lookup accepted in the same cycle in which ``inv_valid`` is high, or earlier, is ordered before the invalidation and may return the old translation. An address invalidation takes three pipeline slots, a context invalidation 512 and an invalidate-all 256; walk answers and replays may come between them. From the next cycle on both readies stay low until the queue is empty and the last invalidation has been written, so every lookup accepted later sees it. The hypervisor sends a context or all invalidation after it changes host tables, because the guest-to-host cache is indexed by guest-real address, which no invalidation carries.
 
-A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Misses accepted after the invalidation never wait on it.
+A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Misses accepted after the invalidation never wait on it. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it is accepted, so a walk that starts later never uses them.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
