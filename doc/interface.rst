@@ -350,7 +350,7 @@ A leaf at level 3 maps 1 GB, at level 2 maps 2 MB, and at level 1 maps 4 KB, or 
 Nested radix
 ~~~~~~~~~~~~
 
-When NESTED is set, ROOT and every table RPN of the guest walk are guest-real page numbers, and so is the RPN of the guest leaf. Each is translated through the host tables before use: a four-level radix walk with the same format, rooted at real page ``HOST_ROOT``, not nested, with permissions ignored. A host walk that finds an entry with V clear, a leaf at level 4 or a level-1 entry that is not a leaf gives fault 5. The translation of the guest leaf's page takes the smaller of the guest and host page sizes. Its R, W and X are the AND of the guest and host leaves' bits, its U and ATTR are the guest's. A walk makes at most 25 reads: the context entry, four guest entries, and four host walks for the root and three table pointers plus one for the page.
+When NESTED is set, ROOT and every table RPN of the guest walk are guest-real page numbers, and so is the RPN of the guest leaf. Each is translated through the host tables before use: a four-level radix walk with the same format, rooted at real page ``HOST_ROOT`` (its entry *i* is at ``HOST_ROOT`` x 4096 + 8 *i*, and the table need not be 64 KB aligned), not nested, with permissions ignored. A host walk that finds an entry with V clear, a leaf at level 4 or a level-1 entry that is not a leaf gives fault 5. The translation of the guest leaf's page takes the smaller of the guest and host page sizes. Its R, W and X are the AND of the guest and host leaves' bits, its U and ATTR are the guest's. A walk makes at most 25 reads: the context entry, four guest entries, and four host walks for the root and three table pointers plus one for the page.
 
 Hashed page table
 ~~~~~~~~~~~~~~~~~
@@ -404,7 +404,7 @@ the primary group number is ``HASH`` and the secondary group number is ``~HASH``
      - 
      - Ignored
 
-An entry matches when V is set, H equals the group it is found in (0 in the primary, 1 in the secondary), SIZE equals HSIZE, and VSID and PIDX equal the request's. The walker searches the primary group's first line, then its second, then the secondary group's two lines, and takes the first match in that order (entry 0 to 3 of a line). No match gives fault 3.
+An entry matches when V is set, H equals the group it is found in (0 in the primary, 1 in the secondary), SIZE equals HSIZE, and VSID and PIDX equal the request's. The walker searches the primary group's first line, then its second, then the secondary group's two lines, and takes the first match in that order (entry 0 to 3 of a line). It may read the second line of a group after a match in the first, so a read error there may or may not fault. No match gives fault 3.
 
 Walk port
 ~~~~~~~~~
@@ -465,7 +465,7 @@ A successful walk writes its translation into the array of its page size. Each w
    * - 127:93
      - zero
 
-Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
+Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
