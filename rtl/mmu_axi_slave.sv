@@ -53,10 +53,12 @@ module mmu_axi_slave (
   logic awready_q;
   logic wready_q;
 
-  // A reset closes the readies as soon as it leaves its synchronizer, a
-  // cycle before their flops clear.
-  assign axi_awready = awready_q & ~axi_reset & ~core_reset;
-  assign axi_wready = wready_q & ~axi_reset & ~core_reset;
+  // The AXI reset closes the readies as soon as it leaves its synchronizer,
+  // a cycle before their flops clear. The core reset acts through the flops
+  // alone, because a clk register has only half an axi_clk period to reach
+  // these outputs.
+  assign axi_awready = awready_q & ~axi_reset;
+  assign axi_wready = wready_q & ~axi_reset;
 
   assign address_fire = axi_awvalid & axi_awready;
   assign data_fire = axi_wvalid & axi_wready;
@@ -105,7 +107,7 @@ module mmu_axi_slave (
   logic rvalid_next;
   logic arready_q;
 
-  assign axi_arready = arready_q & ~axi_reset & ~core_reset;
+  assign axi_arready = arready_q & ~axi_reset;
   assign read_index = axi_araddr[11:2];
   assign read_fire = axi_arvalid & axi_arready;
   assign rvalid_next = read_fire | (axi_rvalid & ~axi_rready);
