@@ -5,20 +5,28 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # PORT BUFFERS
-# A port that switches may meet a register or a buffer, never other logic.
-# Ports whose net reaches a gate get a buffer of their own.
+# A port that switches may meet a register, a buffer or an inverter, never
+# other logic. Ports whose net reaches a gate get a buffer of their own.
 set port_buffers 0
+set port_buffer_names {}
 foreach port [$block getBTerms] {
   set net [$port getNet]
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND} || [$port getName] in {clk axi_clk}} continue
   set logic 0
   foreach pin [$net getITerms] {
     set master [[$pin getInst] getMaster]
-    if {![$master isSequential] && ![$master isBlock] && ![regexp {^(BUF|HB)} [$master getName]]} { set logic 1 }
+    if {![$master isSequential] && ![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} { set logic 1 }
   }
   if {!$logic} continue
-  insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer
+  set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer]
+  lappend port_buffer_names [get_name $buffer]
   incr port_buffers
+}
+
+# Repairs would take these buffers out again as they rebuild the logic behind
+# the ports, so they are kept as they are.
+if {$port_buffers} {
+  set_dont_touch [get_cells $port_buffer_names]
 }
 puts "$port_buffers ports get a buffer"
 detailed_placement
