@@ -154,15 +154,17 @@ check-power-sources-bad:
 
 # SIGN-OFF
 # The whole run on the final layout, then every project check on it, each
-# run even when an earlier one fails.
+# run even when an earlier one fails. The checks take the layout as it is, so
+# a source edited during the run rebuilds nothing under them.
 SIGNOFF_JOBS ?= $(THREADS)
+KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
 SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 
 signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.v
 	@status=0; \
-	signoff run signoff/$(TOP).toml -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
+	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(BUILD)/9_final.v CHECK_DEF=$(BUILD)/9_final.def || status=1; \
+	  $(MAKE) --no-print-directory $(KEEP_LAYOUT) $$check CHECK_NETLIST=$(BUILD)/9_final.v CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	done; \
 	exit $$status
 
