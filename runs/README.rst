@@ -1,0 +1,56 @@
+Runs
+====
+
+Each row is a flow run that decided something. Timing is setup and hold slack
+in the functional mode, worst over the corners; sign-off rows give sign-off's
+own figures on extracted wires, the others the flow's. DRC counts the markers
+of the kit's deck in the windows that sign-off checks (79 of 391).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - Stage reached
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Cell area, utilization
+   * - `clock_tree <clock_tree.rst>`_
+     - 2bcc90f
+     - clock tree
+     - +133.7
+     - 0
+     - +5.9
+     -
+     -
+     - 53.8%
+   * - `trunk_rule <trunk_rule.rst>`_
+     - 2bcc90f
+     - detailed route, 0 router violations
+     - +102.6 (global route)
+     - 0
+     - +6.5
+     - 0
+     -
+     - 54.1%
+   * - `signoff_1 <signoff_1.rst>`_
+     - 2bcc90f
+     - whole sign-off, FAIL
+     - +142.5
+     - 0
+     - +4.8
+     - 0
+     - 380
+     - 6,935 um2, 54.1%
+   * - `axi_ready_paths <axi_ready_paths.rst>`_
+     - a90a81f
+     - global route, stopped by the setup gate
+     - -36.3
+     - -109.0
+     - +8.8
+     - 0
+     -
+     - 54.5%
