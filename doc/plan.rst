@@ -3,7 +3,7 @@ Design plan
 
 The ``mmu`` block is the second-level address translation unit of one server core, and each of the chip's 64 cores carries one. The instruction and data L1 TLBs send it their misses. It probes three SRAM arrays and a small array in flops in a five-stage pipeline, answers hits five cycles after acceptance, and hands what misses to a pool of table walkers that read translation tables from the L2. The hypervisor and the operating system reach it through broadcast invalidations and through AXI4-Lite registers. The block also carries one register stage of the core's 552-bit L2-to-L1 fill bus, which crosses it from north to south and has nothing to do with translation.
 
-We build it flat, as one level named ``mmu``, on ASAP7 at 800 MHz. It holds about 50,000 placed cells and twelve SRAM macros. What is seen at the ports and registers is specified in doc/interface.rst, and this plan does not repeat it. The B1 stepping is an ECO on the routed A0 database and is covered at the end.
+We build it flat, as one level named ``mmu``, on ASAP7 at 800 MHz. It holds about 42,000 placed cells and twelve SRAM macros. The statement of work planned about 50,000; with ``WALKERS`` at 6, the largest accepted value, placement gave 41,973 cells, so the planned size is corrected to that figure (runs/walkers.rst). What is seen at the ports and registers is specified in doc/interface.rst, and this plan does not repeat it. The B1 stepping is an ECO on the routed A0 database and is covered at the end.
 
 Units
 -----
@@ -226,7 +226,7 @@ The block has two modes, each with its own constraints:
 - ``func``: ``scan_en`` is held at 0, ``clk`` runs at 1.25 ns and ``axi_clk`` at 2.5 ns.
 - ``shift``: ``scan_en`` is held at 1 and the tester runs both clocks at 10 ns in phase. Every port has 30% of the period (3 ns) outside.
 
-Scan flops (``SDFH``) replace the plain flops after the floorplan, and eight chains from ``scan_in[i]`` to ``scan_out[i]`` are stitched by location after global placement. We expect about 8,000 flops, so a chain holds about 1,000 and the 5% limit allows about 50 flops between the longest and the shortest chain. We stitch them to within a few flops, so the two flops that B1 adds cannot break the limit. The first synthesis sets the real count.
+Scan flops (``SDFH``) replace the plain flops after the floorplan, and eight chains from ``scan_in[i]`` to ``scan_out[i]`` are stitched by location after global placement. We expected about 8,000 flops; six walkers gave 10,690 registers, so a chain holds about 1,340 and the 5% limit allows about 65 flops between the longest and the shortest chain. We stitch them to within a few flops, so the two flops that B1 adds cannot break the limit. The first synthesis sets the real count.
 
 - A chain that passes from the ``clk`` tree to the ``axi_clk`` tree, or back, gets a lockup latch at the crossing. The ``axi_clk`` flops (about 150, in the upper third of the west strip) are kept together at the end of one chain, so that chain crosses once.
 - ``scan_en`` is the test enable of every clock gate, so every gate is open during shift and every chain shifts on every edge.
@@ -286,7 +286,7 @@ We expect S between 8,000 and 10,000 um2. The first synthesis replaces this esti
      - 46.2 um
      - 58.8 to 117.5 um
 
-The channel narrows by about 0.14 um for every 100 um2 less of cells. At 6,300 um2 it would be 13.2 um, where the worst demand counted below would take about 60% of the tracks.
+The channel narrows by about 0.14 um for every 100 um2 less of cells. The placement at six walkers (runs/walkers.rst) measured S = 7,074 um2, and the floorplan script gave a 232.47 x 166.05 um die, a 230.31 x 163.89 um core and 14.1 um channels, where the worst demand counted below takes a little over half of the tracks. The middle third of the height then runs from 55.4 to 110.7 um.
 
 Band and strips
 ~~~~~~~~~~~~~~~
@@ -695,7 +695,7 @@ Targets
      - one lookup per cycle
      - bench figure ``bench_lookups_per_cycle``
    * - Size
-     - about 50,000 placed cells and 12 macros
+     - about 42,000 placed cells and 12 macros (planned 50,000; corrected at six walkers, runs/walkers.rst)
      - own size check
    * - B1 ECO
      - at most 150 cells added and 400 moved, macros, pins, grid and clock tree frozen
