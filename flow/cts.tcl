@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 set reports $build/reports
 
 # PORT BUFFERS
-# A port that switches may meet a register, a buffer or an inverter, never
-# other logic. Ports whose net reaches a gate get a buffer of their own.
+# A port that switches must meet a buffer or an inverter first, never a gate
+# or a register. The resets, which have no hold check and so get no hold
+# buffer, need one too.
 set port_buffers 0
 set port_buffer_names {}
 foreach port [$block getBTerms] {
@@ -15,7 +16,7 @@ foreach port [$block getBTerms] {
   set logic 0
   foreach pin [$net getITerms] {
     set master [[$pin getInst] getMaster]
-    if {![$master isSequential] && ![$master isBlock] && ![regexp {^(BUF|HB|INV)} [$master getName]]} { set logic 1 }
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} { set logic 1 }
   }
   if {!$logic} continue
   set buffer [insert_buffer -net [$net getName] -buffer_cell BUFx4_ASAP7_75t_R -buffer_name port_buffer -net_name port_buffer]
