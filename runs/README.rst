@@ -54,3 +54,21 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      -
      - 54.5%
+   * - `signoff_2 <signoff_2.rst>`_
+     - a90a81f
+     - whole sign-off, FAIL
+     - +28.7
+     - 0
+     - +4.1
+     - 0
+     - 368
+     - 7,113 um2, 54.6%
+   * - `signoff_3 <signoff_3.rst>`_
+     - 718c675
+     - whole sign-off, FAIL (ir, drc, electrical)
+     - +111.4
+     - 0
+     - +7.5
+     - 0
+     - 328
+     - 7,757 um2, 54.6%
