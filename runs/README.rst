@@ -72,3 +72,8 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - 328
      - 7,757 um2, 54.6%
+
+The layout at the head of the flow (every port buffered, including the resets)
+has been routed but not yet signed off: setup +124.3 ps, hold +6.4 ps on the
+flow's extraction, 48,404 cells, 54.6% utilization, no router violations. The
+pictures in ``doc/`` show it.

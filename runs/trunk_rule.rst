@@ -2,13 +2,9 @@ Clock trunk rule: double spacing instead of double width
 ========================================================
 
 The trunks (the clock nets that drive only tree buffers, 111 nets) first got a
-rule of double width and double spacing. The router drew almost all of it as a
-taper of least width and least spacing, so the rule held nothing:
-
-.. code-block:: text
-
-   4443.3 um of wire of 106 nets could not keep their non-default rule away from pins
-   Wires of wide rules on M2 M3 M4 M5 M6 M7 keep the least width and are written as taper
+rule of double width and double spacing. The router drew 4,443 um of it, on
+106 of those nets, as a taper of least width and least spacing, so the rule
+held almost nothing.
 
 The kit's width tables allow only the least width or about five times it on
 every signal layer (M4: 0.024, 0.12, 0.216 um; M6 and M7: 0.032, 0.16 um), so a
