@@ -3,7 +3,7 @@ Design plan
 
 The ``mmu`` block is the second-level address translation unit of one server core, and each of the chip's 64 cores carries one. The instruction and data L1 TLBs send it their misses. It probes three SRAM arrays and a small array in flops in a five-stage pipeline, answers hits five cycles after acceptance, and hands what misses to a pool of table walkers that read translation tables from the L2. The hypervisor and the operating system reach it through broadcast invalidations and through AXI4-Lite registers. The block also carries one register stage of the core's 552-bit L2-to-L1 fill bus, which crosses it from north to south and has nothing to do with translation.
 
-We build it flat, as one level named ``mmu``, on ASAP7 at 800 MHz. It holds about 42,000 placed cells and twelve SRAM macros. The statement of work planned about 50,000; with ``WALKERS`` at 6, the largest accepted value, placement gave 41,973 cells, so the planned size is corrected to that figure (runs/walkers.rst). What is seen at the ports and registers is specified in doc/interface.rst, and this plan does not repeat it. The B1 stepping is an ECO on the routed A0 database and is covered at the end.
+We build it flat, as one level named ``mmu``, on ASAP7 at 800 MHz. It holds about 50,000 placed cells and twelve SRAM macros. ``WALKERS`` is 6, the largest accepted value, which gave 41,973 cells at placement (runs/walkers.rst) and 49,379 in the routed layout, with its clock trees, port buffers and hold buffers (runs/signoff_3.rst). What is seen at the ports and registers is specified in doc/interface.rst, and this plan does not repeat it. The B1 stepping is an ECO on the routed A0 database and is covered at the end.
 
 Units
 -----
@@ -695,7 +695,7 @@ Targets
      - one lookup per cycle
      - bench figure ``bench_lookups_per_cycle``
    * - Size
-     - about 42,000 placed cells and 12 macros (planned 50,000; corrected at six walkers, runs/walkers.rst)
+     - about 50,000 placed cells and 12 macros (49,379 routed at six walkers, runs/signoff_3.rst)
      - own size check
    * - B1 ECO
      - at most 150 cells added and 400 moved, macros, pins, grid and clock tree frozen

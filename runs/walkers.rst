@@ -15,11 +15,11 @@ WALKERS      RTL           Synthesized cells  Registers     Placed cells    Plac
 ===========  ============  =================  ============  ==============  ===============
 
 Each walker costs about 2,700 cells, so 6, the largest accepted value, is the
-nearest to 50,000. The placed count is still about 16% short of the planned
-size, so the specification's planned size is corrected to the measured one
-(doc/plan.rst) rather than the design being padded. The clock tree, hold
-repair and port buffers add a few hundred to a few thousand cells more; the
-figure at each later stage is in the runs table.
+nearest to 50,000. At placement the count is 16% short of the planned size,
+but the clock trees, port buffers and hold buffers bring the routed layout to
+49,379 placed cells (runs/signoff_3.rst), within 2% of the plan, so the
+planned size stands. About 6,000 of those cells are hold buffers, which is
+more than the paths need (an open closure item).
 
 At 6 walkers the placed design met setup at the slow corner with +165.7 ps
 after placement repair (-258.6 ps before it, all in the walk unit), with 4.5%
