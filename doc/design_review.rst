@@ -46,7 +46,7 @@ The plan was reviewed against the statement of work before any design work, by w
      - A macro clock pin (25 fF) hung on a leaf that drives 18 fF moves that leaf by about 45 ps at SS and lifts its slew above the 60 ps limit at TT, and the tree is frozen for the ECO.
      - serious
      - The twelve macro clock pins are sinks of the tree from the start, each on a leaf driver of its own, balanced with the flops by the tree builder.
-     - runs/003-clock-tree.rst (macro and flop arrival at each corner, clock slew at TT), and the sign-off clocks check
+     - runs/clock_tree.rst (macro and flop arrival at each corner, clock slew at TT), and the sign-off clocks check
    * - 8
      - In B1 a 4 KB and a 64 KB entry of one page both hit, and the walk refills the 64 KB array into its victim way while the page is already in the other way. A one-hot way select then ORs two RPNs.
      - serious
@@ -71,12 +71,12 @@ The plan was reviewed against the statement of work before any design work, by w
      - The synthesis ceiling of 100,000 cells lets a netlist three times the planned size pass.
      - minor
      - No change. The ceiling stands at twice the estimate because synthesis settings alone move the count by half. The planned size is held by the placed-cell count against 50,000 in the project's own size check and, from RTL freeze, by the die-area goal at 52% utilization.
-     - the size check on runs/002-first-placement.rst
+     - the size check on runs/first_placement.rst
    * - 13
      - The stated channel range did not fit the smaller core.
      - minor
      - The channel width is derived as (W - 40 - 133.76) / 4, 15.65 um in a core 236.36 um wide.
-     - runs/002-first-placement.rst (congestion map and pin access)
+     - runs/first_placement.rst (congestion map and pin access)
    * - 14
      - The fill bus may be one bit short.
      - minor

@@ -717,18 +717,18 @@ Estimates and the runs that replace them
      - Replaced by
    * - Standard-cell area of 8,000 to 10,000 um2
      - core outline, channel width, strips
-     - the first synthesis (runs/001-first-synthesis.rst)
+     - the first synthesis (runs/walkers.rst)
    * - About 8,000 flops
      - chain length, clock sinks
      - the first synthesis
    * - Channel tracks and pin access
      - band and channel width
-     - the first placement (runs/002-first-placement.rst)
+     - the first placement (runs/first_placement.rst)
    * - Hold buffers on the macro inputs, macro clock arrival
      - clock plan
-     - the clock-tree stage (runs/003-clock-tree.rst)
+     - the clock-tree stage (runs/clock_tree.rst)
    * - 10 mW of cell power, 10.2 mV of drop
      - power grid
-     - the first routed design's power and IR figures (runs/004-first-route.rst)
+     - the first routed design's power and IR figures (runs/signoff_3.rst)
 
 Timing figures that rest on the macros' typical-only Liberty are estimates, however they are derated.
