@@ -23,9 +23,10 @@ The tightest demand is the trial global route's estimate at placement
 (laypnr's routability report), against what detailed routing fills with ease.
 At four walkers it sat beside the guest-to-host cache macros; at six it is at
 (151.6, 160.7) um in the north strip, also beside the small macros, where 1%
-of the die asks for over 100%. No channel of the band is among the tight
-spots: the c+2 compare registers sit in the channel mouths, and the macro
-read data leaves the channels on M4 and M5 without crowding.
+of the die asks for over 100%. At global route of the same layout, 304 of
+the 312 gcell edges over their adjusted capacity lie in the north strip
+(above y = 125 um), among the walkers, and only 8 in the band's height; the
+channels are not where routing is short.
 
 Before repair every failing endpoint was in the walk unit (walker state to
 read address, walk-cache probe valid, the counter increment); the lookup
