@@ -14,6 +14,18 @@ set strap_offset 0.3
 set strap_width 0.12
 set strap_spacing 0.072
 
+# M7 straps, one pair every upper_strap_pitch, between the M5 pairs
+set upper_strap_width 0.544
+set upper_strap_spacing 0.256
+set upper_strap_pitch 10.8
+set upper_strap_offset 2.7
+
+# M8 and M9 mesh, each net a mesh_width strap every mesh_pitch
+set mesh_width 1.92
+set mesh_spacing 1.28
+set mesh_pitch 6.4
+set mesh_offset 1.6
+
 # ROUTING
 set signal_layers M2-M7
 set clock_layers M4-M7
