@@ -11,39 +11,493 @@ synth = "$build/synth/mmu.v"
 def = "$build/9_final.def"
 gds = "$build/9_final.gds"
 
-# Feed points at the assumed core bumps, written by scripts/power_sources
-# from the final DEF, which make signoff checks against them.
+# Feed points under the assumed core bump pads, written by
+# scripts/power_sources from the final DEF, which make signoff checks against
+# them.
 [power]
 sources.VDD = [
-  ["M9", 25.08, 26.08],
-  ["M9", 76.28, 26.08],
-  ["M9", 127.48, 26.08],
-  ["M9", 178.68, 26.08],
-  ["M9", 223.48, 26.08],
-  ["M9", 25.08, 76.08],
-  ["M9", 76.28, 76.08],
-  ["M9", 127.48, 76.08],
-  ["M9", 178.68, 76.08],
-  ["M9", 223.48, 76.08],
-  ["M9", 25.08, 126.08],
-  ["M9", 76.28, 126.08],
-  ["M9", 127.48, 126.08],
-  ["M9", 178.68, 126.08],
-  ["M9", 223.48, 126.08],
+  ["M9", 25.08, 19.04],
+  ["M9", 25.08, 20.96],
+  ["M9", 25.08, 22.88],
+  ["M9", 25.08, 24.8],
+  ["M9", 25.08, 26.72],
+  ["M9", 25.08, 28.64],
+  ["M9", 25.08, 30.56],
+  ["M9", 25.08, 32.48],
+  ["M9", 31.48, 19.04],
+  ["M9", 31.48, 20.96],
+  ["M9", 31.48, 22.88],
+  ["M9", 31.48, 24.8],
+  ["M9", 31.48, 26.72],
+  ["M9", 31.48, 28.64],
+  ["M9", 31.48, 30.56],
+  ["M9", 31.48, 32.48],
+  ["M9", 69.88, 19.04],
+  ["M9", 69.88, 20.96],
+  ["M9", 69.88, 22.88],
+  ["M9", 69.88, 24.8],
+  ["M9", 69.88, 26.72],
+  ["M9", 69.88, 28.64],
+  ["M9", 69.88, 30.56],
+  ["M9", 69.88, 32.48],
+  ["M9", 76.28, 19.04],
+  ["M9", 76.28, 20.96],
+  ["M9", 76.28, 22.88],
+  ["M9", 76.28, 24.8],
+  ["M9", 76.28, 26.72],
+  ["M9", 76.28, 28.64],
+  ["M9", 76.28, 30.56],
+  ["M9", 76.28, 32.48],
+  ["M9", 82.68, 19.04],
+  ["M9", 82.68, 20.96],
+  ["M9", 82.68, 22.88],
+  ["M9", 82.68, 24.8],
+  ["M9", 82.68, 26.72],
+  ["M9", 82.68, 28.64],
+  ["M9", 82.68, 30.56],
+  ["M9", 82.68, 32.48],
+  ["M9", 121.08, 19.04],
+  ["M9", 121.08, 20.96],
+  ["M9", 121.08, 22.88],
+  ["M9", 121.08, 24.8],
+  ["M9", 121.08, 26.72],
+  ["M9", 121.08, 28.64],
+  ["M9", 121.08, 30.56],
+  ["M9", 121.08, 32.48],
+  ["M9", 127.48, 19.04],
+  ["M9", 127.48, 20.96],
+  ["M9", 127.48, 22.88],
+  ["M9", 127.48, 24.8],
+  ["M9", 127.48, 26.72],
+  ["M9", 127.48, 28.64],
+  ["M9", 127.48, 30.56],
+  ["M9", 127.48, 32.48],
+  ["M9", 172.28, 19.04],
+  ["M9", 172.28, 20.96],
+  ["M9", 172.28, 22.88],
+  ["M9", 172.28, 24.8],
+  ["M9", 172.28, 26.72],
+  ["M9", 172.28, 28.64],
+  ["M9", 172.28, 30.56],
+  ["M9", 172.28, 32.48],
+  ["M9", 178.68, 19.04],
+  ["M9", 178.68, 20.96],
+  ["M9", 178.68, 22.88],
+  ["M9", 178.68, 24.8],
+  ["M9", 178.68, 26.72],
+  ["M9", 178.68, 28.64],
+  ["M9", 178.68, 30.56],
+  ["M9", 178.68, 32.48],
+  ["M9", 223.48, 19.04],
+  ["M9", 223.48, 20.96],
+  ["M9", 223.48, 22.88],
+  ["M9", 223.48, 24.8],
+  ["M9", 223.48, 26.72],
+  ["M9", 223.48, 28.64],
+  ["M9", 223.48, 30.56],
+  ["M9", 223.48, 32.48],
+  ["M9", 229.88, 19.04],
+  ["M9", 229.88, 20.96],
+  ["M9", 229.88, 22.88],
+  ["M9", 229.88, 24.8],
+  ["M9", 229.88, 26.72],
+  ["M9", 229.88, 28.64],
+  ["M9", 229.88, 30.56],
+  ["M9", 229.88, 32.48],
+  ["M9", 25.08, 69.04],
+  ["M9", 25.08, 70.96],
+  ["M9", 25.08, 72.88],
+  ["M9", 25.08, 74.8],
+  ["M9", 25.08, 76.72],
+  ["M9", 25.08, 78.64],
+  ["M9", 25.08, 80.56],
+  ["M9", 25.08, 82.48],
+  ["M9", 31.48, 69.04],
+  ["M9", 31.48, 70.96],
+  ["M9", 31.48, 72.88],
+  ["M9", 31.48, 74.8],
+  ["M9", 31.48, 76.72],
+  ["M9", 31.48, 78.64],
+  ["M9", 31.48, 80.56],
+  ["M9", 31.48, 82.48],
+  ["M9", 69.88, 69.04],
+  ["M9", 69.88, 70.96],
+  ["M9", 69.88, 72.88],
+  ["M9", 69.88, 74.8],
+  ["M9", 69.88, 76.72],
+  ["M9", 69.88, 78.64],
+  ["M9", 69.88, 80.56],
+  ["M9", 69.88, 82.48],
+  ["M9", 76.28, 69.04],
+  ["M9", 76.28, 70.96],
+  ["M9", 76.28, 72.88],
+  ["M9", 76.28, 74.8],
+  ["M9", 76.28, 76.72],
+  ["M9", 76.28, 78.64],
+  ["M9", 76.28, 80.56],
+  ["M9", 76.28, 82.48],
+  ["M9", 82.68, 69.04],
+  ["M9", 82.68, 70.96],
+  ["M9", 82.68, 72.88],
+  ["M9", 82.68, 74.8],
+  ["M9", 82.68, 76.72],
+  ["M9", 82.68, 78.64],
+  ["M9", 82.68, 80.56],
+  ["M9", 82.68, 82.48],
+  ["M9", 121.08, 69.04],
+  ["M9", 121.08, 70.96],
+  ["M9", 121.08, 72.88],
+  ["M9", 121.08, 74.8],
+  ["M9", 121.08, 76.72],
+  ["M9", 121.08, 78.64],
+  ["M9", 121.08, 80.56],
+  ["M9", 121.08, 82.48],
+  ["M9", 127.48, 69.04],
+  ["M9", 127.48, 70.96],
+  ["M9", 127.48, 72.88],
+  ["M9", 127.48, 74.8],
+  ["M9", 127.48, 76.72],
+  ["M9", 127.48, 78.64],
+  ["M9", 127.48, 80.56],
+  ["M9", 127.48, 82.48],
+  ["M9", 172.28, 69.04],
+  ["M9", 172.28, 70.96],
+  ["M9", 172.28, 72.88],
+  ["M9", 172.28, 74.8],
+  ["M9", 172.28, 76.72],
+  ["M9", 172.28, 78.64],
+  ["M9", 172.28, 80.56],
+  ["M9", 172.28, 82.48],
+  ["M9", 178.68, 69.04],
+  ["M9", 178.68, 70.96],
+  ["M9", 178.68, 72.88],
+  ["M9", 178.68, 74.8],
+  ["M9", 178.68, 76.72],
+  ["M9", 178.68, 78.64],
+  ["M9", 178.68, 80.56],
+  ["M9", 178.68, 82.48],
+  ["M9", 223.48, 69.04],
+  ["M9", 223.48, 70.96],
+  ["M9", 223.48, 72.88],
+  ["M9", 223.48, 74.8],
+  ["M9", 223.48, 76.72],
+  ["M9", 223.48, 78.64],
+  ["M9", 223.48, 80.56],
+  ["M9", 223.48, 82.48],
+  ["M9", 229.88, 69.04],
+  ["M9", 229.88, 70.96],
+  ["M9", 229.88, 72.88],
+  ["M9", 229.88, 74.8],
+  ["M9", 229.88, 76.72],
+  ["M9", 229.88, 78.64],
+  ["M9", 229.88, 80.56],
+  ["M9", 229.88, 82.48],
+  ["M9", 25.08, 119.04],
+  ["M9", 25.08, 120.96],
+  ["M9", 25.08, 122.88],
+  ["M9", 25.08, 124.8],
+  ["M9", 25.08, 126.72],
+  ["M9", 25.08, 128.64],
+  ["M9", 25.08, 130.56],
+  ["M9", 25.08, 132.48],
+  ["M9", 31.48, 119.04],
+  ["M9", 31.48, 120.96],
+  ["M9", 31.48, 122.88],
+  ["M9", 31.48, 124.8],
+  ["M9", 31.48, 126.72],
+  ["M9", 31.48, 128.64],
+  ["M9", 31.48, 130.56],
+  ["M9", 31.48, 132.48],
+  ["M9", 69.88, 119.04],
+  ["M9", 69.88, 120.96],
+  ["M9", 69.88, 122.88],
+  ["M9", 69.88, 124.8],
+  ["M9", 69.88, 126.72],
+  ["M9", 69.88, 128.64],
+  ["M9", 69.88, 130.56],
+  ["M9", 69.88, 132.48],
+  ["M9", 76.28, 119.04],
+  ["M9", 76.28, 120.96],
+  ["M9", 76.28, 122.88],
+  ["M9", 76.28, 124.8],
+  ["M9", 76.28, 126.72],
+  ["M9", 76.28, 128.64],
+  ["M9", 76.28, 130.56],
+  ["M9", 76.28, 132.48],
+  ["M9", 82.68, 119.04],
+  ["M9", 82.68, 120.96],
+  ["M9", 82.68, 122.88],
+  ["M9", 82.68, 124.8],
+  ["M9", 82.68, 126.72],
+  ["M9", 82.68, 128.64],
+  ["M9", 82.68, 130.56],
+  ["M9", 82.68, 132.48],
+  ["M9", 121.08, 119.04],
+  ["M9", 121.08, 120.96],
+  ["M9", 121.08, 122.88],
+  ["M9", 121.08, 124.8],
+  ["M9", 121.08, 126.72],
+  ["M9", 121.08, 128.64],
+  ["M9", 121.08, 130.56],
+  ["M9", 121.08, 132.48],
+  ["M9", 127.48, 119.04],
+  ["M9", 127.48, 120.96],
+  ["M9", 127.48, 122.88],
+  ["M9", 127.48, 124.8],
+  ["M9", 127.48, 126.72],
+  ["M9", 127.48, 128.64],
+  ["M9", 127.48, 130.56],
+  ["M9", 127.48, 132.48],
+  ["M9", 172.28, 119.04],
+  ["M9", 172.28, 120.96],
+  ["M9", 172.28, 122.88],
+  ["M9", 172.28, 124.8],
+  ["M9", 172.28, 126.72],
+  ["M9", 172.28, 128.64],
+  ["M9", 172.28, 130.56],
+  ["M9", 172.28, 132.48],
+  ["M9", 178.68, 119.04],
+  ["M9", 178.68, 120.96],
+  ["M9", 178.68, 122.88],
+  ["M9", 178.68, 124.8],
+  ["M9", 178.68, 126.72],
+  ["M9", 178.68, 128.64],
+  ["M9", 178.68, 130.56],
+  ["M9", 178.68, 132.48],
+  ["M9", 223.48, 119.04],
+  ["M9", 223.48, 120.96],
+  ["M9", 223.48, 122.88],
+  ["M9", 223.48, 124.8],
+  ["M9", 223.48, 126.72],
+  ["M9", 223.48, 128.64],
+  ["M9", 223.48, 130.56],
+  ["M9", 223.48, 132.48],
+  ["M9", 229.88, 119.04],
+  ["M9", 229.88, 120.96],
+  ["M9", 229.88, 122.88],
+  ["M9", 229.88, 124.8],
+  ["M9", 229.88, 126.72],
+  ["M9", 229.88, 128.64],
+  ["M9", 229.88, 130.56],
+  ["M9", 229.88, 132.48],
 ]
 sources.VSS = [
-  ["M9", 53.88, 51.08],
-  ["M9", 98.68, 51.08],
-  ["M9", 149.88, 51.08],
-  ["M9", 201.08, 51.08],
-  ["M9", 53.88, 101.08],
-  ["M9", 98.68, 101.08],
-  ["M9", 149.88, 101.08],
-  ["M9", 201.08, 101.08],
-  ["M9", 53.88, 151.08],
-  ["M9", 98.68, 151.08],
-  ["M9", 149.88, 151.08],
-  ["M9", 201.08, 151.08],
+  ["M9", 47.48, 44.04],
+  ["M9", 47.48, 45.96],
+  ["M9", 47.48, 47.88],
+  ["M9", 47.48, 49.8],
+  ["M9", 47.48, 51.72],
+  ["M9", 47.48, 53.64],
+  ["M9", 47.48, 55.56],
+  ["M9", 47.48, 57.48],
+  ["M9", 53.88, 44.04],
+  ["M9", 53.88, 45.96],
+  ["M9", 53.88, 47.88],
+  ["M9", 53.88, 49.8],
+  ["M9", 53.88, 51.72],
+  ["M9", 53.88, 53.64],
+  ["M9", 53.88, 55.56],
+  ["M9", 53.88, 57.48],
+  ["M9", 98.68, 44.04],
+  ["M9", 98.68, 45.96],
+  ["M9", 98.68, 47.88],
+  ["M9", 98.68, 49.8],
+  ["M9", 98.68, 51.72],
+  ["M9", 98.68, 53.64],
+  ["M9", 98.68, 55.56],
+  ["M9", 98.68, 57.48],
+  ["M9", 105.08, 44.04],
+  ["M9", 105.08, 45.96],
+  ["M9", 105.08, 47.88],
+  ["M9", 105.08, 49.8],
+  ["M9", 105.08, 51.72],
+  ["M9", 105.08, 53.64],
+  ["M9", 105.08, 55.56],
+  ["M9", 105.08, 57.48],
+  ["M9", 149.88, 44.04],
+  ["M9", 149.88, 45.96],
+  ["M9", 149.88, 47.88],
+  ["M9", 149.88, 49.8],
+  ["M9", 149.88, 51.72],
+  ["M9", 149.88, 53.64],
+  ["M9", 149.88, 55.56],
+  ["M9", 149.88, 57.48],
+  ["M9", 156.28, 44.04],
+  ["M9", 156.28, 45.96],
+  ["M9", 156.28, 47.88],
+  ["M9", 156.28, 49.8],
+  ["M9", 156.28, 51.72],
+  ["M9", 156.28, 53.64],
+  ["M9", 156.28, 55.56],
+  ["M9", 156.28, 57.48],
+  ["M9", 194.68, 44.04],
+  ["M9", 194.68, 45.96],
+  ["M9", 194.68, 47.88],
+  ["M9", 194.68, 49.8],
+  ["M9", 194.68, 51.72],
+  ["M9", 194.68, 53.64],
+  ["M9", 194.68, 55.56],
+  ["M9", 194.68, 57.48],
+  ["M9", 201.08, 44.04],
+  ["M9", 201.08, 45.96],
+  ["M9", 201.08, 47.88],
+  ["M9", 201.08, 49.8],
+  ["M9", 201.08, 51.72],
+  ["M9", 201.08, 53.64],
+  ["M9", 201.08, 55.56],
+  ["M9", 201.08, 57.48],
+  ["M9", 207.48, 44.04],
+  ["M9", 207.48, 45.96],
+  ["M9", 207.48, 47.88],
+  ["M9", 207.48, 49.8],
+  ["M9", 207.48, 51.72],
+  ["M9", 207.48, 53.64],
+  ["M9", 207.48, 55.56],
+  ["M9", 207.48, 57.48],
+  ["M9", 47.48, 94.04],
+  ["M9", 47.48, 95.96],
+  ["M9", 47.48, 97.88],
+  ["M9", 47.48, 99.8],
+  ["M9", 47.48, 101.72],
+  ["M9", 47.48, 103.64],
+  ["M9", 47.48, 105.56],
+  ["M9", 47.48, 107.48],
+  ["M9", 53.88, 94.04],
+  ["M9", 53.88, 95.96],
+  ["M9", 53.88, 97.88],
+  ["M9", 53.88, 99.8],
+  ["M9", 53.88, 101.72],
+  ["M9", 53.88, 103.64],
+  ["M9", 53.88, 105.56],
+  ["M9", 53.88, 107.48],
+  ["M9", 98.68, 94.04],
+  ["M9", 98.68, 95.96],
+  ["M9", 98.68, 97.88],
+  ["M9", 98.68, 99.8],
+  ["M9", 98.68, 101.72],
+  ["M9", 98.68, 103.64],
+  ["M9", 98.68, 105.56],
+  ["M9", 98.68, 107.48],
+  ["M9", 105.08, 94.04],
+  ["M9", 105.08, 95.96],
+  ["M9", 105.08, 97.88],
+  ["M9", 105.08, 99.8],
+  ["M9", 105.08, 101.72],
+  ["M9", 105.08, 103.64],
+  ["M9", 105.08, 105.56],
+  ["M9", 105.08, 107.48],
+  ["M9", 149.88, 94.04],
+  ["M9", 149.88, 95.96],
+  ["M9", 149.88, 97.88],
+  ["M9", 149.88, 99.8],
+  ["M9", 149.88, 101.72],
+  ["M9", 149.88, 103.64],
+  ["M9", 149.88, 105.56],
+  ["M9", 149.88, 107.48],
+  ["M9", 156.28, 94.04],
+  ["M9", 156.28, 95.96],
+  ["M9", 156.28, 97.88],
+  ["M9", 156.28, 99.8],
+  ["M9", 156.28, 101.72],
+  ["M9", 156.28, 103.64],
+  ["M9", 156.28, 105.56],
+  ["M9", 156.28, 107.48],
+  ["M9", 194.68, 94.04],
+  ["M9", 194.68, 95.96],
+  ["M9", 194.68, 97.88],
+  ["M9", 194.68, 99.8],
+  ["M9", 194.68, 101.72],
+  ["M9", 194.68, 103.64],
+  ["M9", 194.68, 105.56],
+  ["M9", 194.68, 107.48],
+  ["M9", 201.08, 94.04],
+  ["M9", 201.08, 95.96],
+  ["M9", 201.08, 97.88],
+  ["M9", 201.08, 99.8],
+  ["M9", 201.08, 101.72],
+  ["M9", 201.08, 103.64],
+  ["M9", 201.08, 105.56],
+  ["M9", 201.08, 107.48],
+  ["M9", 207.48, 94.04],
+  ["M9", 207.48, 95.96],
+  ["M9", 207.48, 97.88],
+  ["M9", 207.48, 99.8],
+  ["M9", 207.48, 101.72],
+  ["M9", 207.48, 103.64],
+  ["M9", 207.48, 105.56],
+  ["M9", 207.48, 107.48],
+  ["M9", 47.48, 144.04],
+  ["M9", 47.48, 145.96],
+  ["M9", 47.48, 147.88],
+  ["M9", 47.48, 149.8],
+  ["M9", 47.48, 151.72],
+  ["M9", 47.48, 153.64],
+  ["M9", 47.48, 155.56],
+  ["M9", 47.48, 157.48],
+  ["M9", 53.88, 144.04],
+  ["M9", 53.88, 145.96],
+  ["M9", 53.88, 147.88],
+  ["M9", 53.88, 149.8],
+  ["M9", 53.88, 151.72],
+  ["M9", 53.88, 153.64],
+  ["M9", 53.88, 155.56],
+  ["M9", 53.88, 157.48],
+  ["M9", 98.68, 144.04],
+  ["M9", 98.68, 145.96],
+  ["M9", 98.68, 147.88],
+  ["M9", 98.68, 149.8],
+  ["M9", 98.68, 151.72],
+  ["M9", 98.68, 153.64],
+  ["M9", 98.68, 155.56],
+  ["M9", 98.68, 157.48],
+  ["M9", 105.08, 144.04],
+  ["M9", 105.08, 145.96],
+  ["M9", 105.08, 147.88],
+  ["M9", 105.08, 149.8],
+  ["M9", 105.08, 151.72],
+  ["M9", 105.08, 153.64],
+  ["M9", 105.08, 155.56],
+  ["M9", 105.08, 157.48],
+  ["M9", 149.88, 144.04],
+  ["M9", 149.88, 145.96],
+  ["M9", 149.88, 147.88],
+  ["M9", 149.88, 149.8],
+  ["M9", 149.88, 151.72],
+  ["M9", 149.88, 153.64],
+  ["M9", 149.88, 155.56],
+  ["M9", 149.88, 157.48],
+  ["M9", 156.28, 144.04],
+  ["M9", 156.28, 145.96],
+  ["M9", 156.28, 147.88],
+  ["M9", 156.28, 149.8],
+  ["M9", 156.28, 151.72],
+  ["M9", 156.28, 153.64],
+  ["M9", 156.28, 155.56],
+  ["M9", 156.28, 157.48],
+  ["M9", 194.68, 144.04],
+  ["M9", 194.68, 145.96],
+  ["M9", 194.68, 147.88],
+  ["M9", 194.68, 149.8],
+  ["M9", 194.68, 151.72],
+  ["M9", 194.68, 153.64],
+  ["M9", 194.68, 155.56],
+  ["M9", 194.68, 157.48],
+  ["M9", 201.08, 144.04],
+  ["M9", 201.08, 145.96],
+  ["M9", 201.08, 147.88],
+  ["M9", 201.08, 149.8],
+  ["M9", 201.08, 151.72],
+  ["M9", 201.08, 153.64],
+  ["M9", 201.08, 155.56],
+  ["M9", 201.08, 157.48],
+  ["M9", 207.48, 144.04],
+  ["M9", 207.48, 145.96],
+  ["M9", 207.48, 147.88],
+  ["M9", 207.48, 149.8],
+  ["M9", 207.48, 151.72],
+  ["M9", 207.48, 153.64],
+  ["M9", 207.48, 155.56],
+  ["M9", 207.48, 157.48],
 ]
 
 [[mode]]

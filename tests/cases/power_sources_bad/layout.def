@@ -9,6 +9,7 @@ SPECIALNETS 2 ;
   + ROUTED M9 1600 + SHAPE STRIPE ( 27000 1080 ) ( 27000 100270 )
     NEW M9 1600 + SHAPE STRIPE ( 77000 1080 ) ( 77000 100270 ) ;
 - VSS ( * VSS ) + USE GROUND
-  + ROUTED M9 1600 + SHAPE STRIPE ( 52000 1080 ) ( 52000 100270 ) ;
+  + ROUTED M9 1600 + SHAPE STRIPE ( 52000 1080 ) ( 52000 100270 )
+    NEW M9 1600 + SHAPE STRIPE ( 102000 1080 ) ( 102000 100270 ) ;
 END SPECIALNETS
 END DESIGN
