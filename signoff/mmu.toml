@@ -562,3 +562,8 @@ scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]
 modes = ["func"]
 reason = "asynchronous resets at the port, each into a two-flop synchronizer on its own clock"
+
+[[coverage.exclude]]
+module = "mmu_walker"
+text = ["default: begin"]
+reason = "the walker state holds one of its nine named codes, since reset sets IDLE and every transition names a state, so no input reaches the default arm"
