@@ -493,7 +493,7 @@ Invalidations
 
 A lookup accepted in the same cycle in which ``inv_valid`` is high, or earlier, is ordered before the invalidation and may return the old translation. An address invalidation takes three pipeline slots, a context invalidation 512 and an invalidate-all 256; walk answers and replays may come between them. From the next cycle on both readies stay low until the queue is empty and the last invalidation has been written, so every lookup accepted later sees it. The hypervisor sends a context or all invalidation after it changes host tables, because the guest-to-host cache is indexed by guest-real address, which no invalidation carries.
 
-A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Misses accepted after the invalidation never wait on it. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it is accepted, so a walk that starts later never uses them.
+A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Such a stale walk takes no new waiters: a miss that reaches the walk unit after the invalidation is accepted, even one accepted at the L1 port a few cycles before it, starts a walk of its own, and only that later walk writes. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it is accepted, so a walk that starts later never uses them.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -508,7 +508,7 @@ Requests that meet
    * - A refill and a probe of its page
      - The refill is written in its slot's first stage, so a probe accepted in the cycle after the refill's slot sees it. A probe that read earlier and missed is looked up again and hits.
    * - Two walks of one page
-     - Not possible for one 4 KB page: the second miss waits. Two 4 KB pages of one large page may be walked together, and both refills are written.
+     - The second miss of one 4 KB page waits for the first one's walk, unless that walk went stale at an invalidation before the second miss reached the walk unit; the second miss then walks again, and only its walk writes. Two 4 KB pages of one large page may be walked together, and both refills are written.
    * - Invalidation against lookups
      - Lookups accepted in or before the invalidation's cycle are ordered before it; later ones see it.
    * - Invalidation against a walk or refill in flight
