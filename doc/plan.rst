@@ -315,12 +315,12 @@ Vertical tracks through one channel in the smallest core, against the most that 
      - 303, after the power straps
    * - M7 (0.064 um)
      - 244
-     - 236, after the grid's via landings
+     - 212, after the M7 power straps
    * - Total
      - 1,004
-     - 756, against at most 2 x (93 + 93 + 8 + 2) = 392 signals
+     - 732, against at most 2 x (93 + 93 + 8 + 2) = 392 signals
 
-That is about 52% in the worst arrangement. The pins themselves are the harder part: the 93 used read pins of each macro leave on M4 at 0.288 um pitch from both sides of one channel, so pin access is where we expect the first routing trouble. The first placement's congestion map and the router's pin-access result settle it.
+That is about 54% in the worst arrangement. The pins themselves are the harder part: the 93 used read pins of each macro leave on M4 at 0.288 um pitch from both sides of one channel, so pin access is where we expect the first routing trouble. The first placement's congestion map and the router's pin-access result settle it.
 
 Pins
 ~~~~
@@ -556,42 +556,47 @@ Hold is checked at FF with 10 ps of uncertainty. The macro inputs need 55 ps of 
 Power grid
 ----------
 
-The grid has four levels:
+The grid has five levels:
 
 - Rails on M1 and M2 along the rows.
 - Straps on M5 (0.12 um) and M6 (0.288 um), each net every 5.4 um, over cells and macros alike. The macros bring their supplies on M4, which the M5 straps cross.
-- A mesh on M8 and M9, each net a 1.6 um strap every 6.4 um, which carries the block's supply pins on M9.
+- Straps on M7 (0.544 um), each net every 10.8 um.
+- A mesh on M8 and M9, each net a 1.92 um strap every 6.4 um, which carries the block's supply pins on M9.
 - Signals stay on M1 to M7, and M8 and M9 carry only power.
+
+Each via layer joins straps of two adjacent layers: M5 to M6, M6 to M7, M7 to M8 and M8 to M9, with cut pitches of 0.078 um on V6 and V7 and 0.114 um on V8, which the rules allow. We don't stack vias from M5 straight to M8. Such a stack leaves M6 and M7 landings as tall as the M8 strap, over the 0.64 um that those layers allow across their direction. The grid generator also leaves a stack out wherever the other net's M6 strap lies under the M8 strap, and that cut the VDD mesh off from the straps below for 25 um along the north edge (``runs/grid_1.rst``).
 
 The limit is 2.5% per rail at the typical corner (0.70 V), which is 17.5 mV on VDD and on VSS. The block is flat, and we take its feed points at assumed core bumps directly above it, one pad per rail every 50 um on M9, not along the whole strap length. The drop from the package to those bumps belongs to the chip, so the whole 2.5% is the block's share only if the chip puts its bumps there. The integration notes state that.
 
-VDD pads sit on a 50 um grid starting 25 um from the south-west corner of the core, and VSS pads on the same grid shifted 25 um in both directions. Each feed point lies on the nearest M9 strap of its net. The smallest core has 15 VDD pads and 12 VSS pads.
+VDD pads sit on a 50 um grid starting 25 um from the south-west corner of the core, and VSS pads on the same grid shifted 25 um in both directions. The two nets' bumps thus form one staggered array with 35 um between nearest neighbours. We take each pad as a 16 um square, about half that spacing, as is usual for bumps at this pitch, which leaves 9 um between pads of the two nets. A pad feeds every M9 strap of its net that lies under it across the strap's whole width (two or three straps), along the pad's full height. The feed points tile those straps in squares of the strap's width, and ``scripts/power_sources`` writes them from the layout. The smallest core has 15 VDD pads and 12 VSS pads.
 
-The power is an estimate. The macros take 8 x 3.0 + 4 x 1.2 = 28.8 mW by the specification's figures, and we take 10 mW for the cells (about 8,000 flops with their clock tree and the logic between them, at 800 MHz with most gates closed), so 38.8 mW, or 55.4 mA per rail. That is 3.7 mA per VDD pad and 4.6 mA per VSS pad on average. The pads over the band and beside the small macros carry up to 7.6 mA, because the macros draw 2.1 uW/um2 (large) and 3.3 uW/um2 (small) against 0.37 uW/um2 for the cells.
+The power was first an estimate: 8 x 3.0 + 4 x 1.2 = 28.8 mW for the macros by the specification's figures and 10 mW for the cells. Sign-off counts more. Each macro draws its Liberty power (2.28 mW) on top of the specification's figure, so the macros take 56.2 mW. With 9.8 mW of cells in the third sign-off run, that is 66.0 mW or 94 mA per rail at TT, and the solve below uses that run's power map. A small macro then draws 9.6 uW/um2, a large one 3.8 uW/um2, against 0.37 uW/um2 for the cells.
 
-The mesh takes most of the drop. We solved it as a resistive sheet on a 1 um grid of the smallest core, with that power map, feeds of 2 x 2 um at the pads, and M8 and M9 at 8.4 and 8.9 ohm per um at their 40 nm minimum width (0.34 and 0.36 ohm per square). The kit's RC set stops at M7, so those two figures are our own. Because the chip's bump grid may fall anywhere over the block, we tried five alignments of the pad grid (shifts of 0, 12.5 and 25 um). The worst point is always in the north-east corner, beside the small macros and farthest from a pad.
+The mesh takes most of the drop. We solve it as a resistive sheet on a 1 um grid of the routed core, with the routed design's power map and 0.40 ohm per square on M7, M8 and M9, the figure that sign-off uses. The worst point is in the north band beside the small macros, 39 um north of the top row of VDD pads.
 
 .. list-table::
    :header-rows: 1
 
-   * - Mesh, each net on M8 and M9
-     - Share of each layer
-     - Worst drop, pads as above
-     - Worst drop, five alignments
-   * - 1.6 um every 16 um
-     - 10%
-     - 16.4 mV
-     - 20.9 mV
-   * - 1.6 um every 8 um
-     - 20%
-     - 8.2 mV
-     - 10.4 mV
-   * - 1.6 um every 6.4 um (chosen)
-     - 25%
-     - 6.6 mV
-     - 8.4 mV
+   * - Mesh, each net
+     - Feed at each bump
+     - Worst VDD
+     - Worst VSS
+   * - 1.6 um every 6.4 um on M8 and M9
+     - one 1.6 um square
+     - 16.0 mV
+     - 11.2 mV
+   * - 1.6 um every 6.4 um on M8 and M9
+     - 16 um pad
+     - 8.3 mV
+     - 3.7 mV
+   * - 1.92 um every 6.4 um on M8 and M9, 0.544 um every 10.8 um on M7 (chosen)
+     - 16 um pad
+     - 6.1 mV
+     - 3.0 mV
 
-A mesh at 10% would leave nothing for the levels below it, so we take 25%. M8 and M9 carry no signals, and the straps keep 1.6 um apart, above the 1.0 um spacing that the rules ask between wide wires. Static drop of one rail at the worst point, by level:
+M8 and M9 carry no signals. Their straps stay under the 2.0 um width limit and keep 1.28 um apart, above the 1.0 um that the rules ask between wide wires. The M7 straps take about 13% of the M7 tracks.
+
+The sheet leaves out the crowding of current in the one strap next to a point feed, and the stacks that the grid generator had left out. With both, the third sign-off run measured 39.1 mV where the sheet gives 16.0 mV. Static drop of one rail at the worst point, by level, over a small macro:
 
 .. list-table::
    :header-rows: 1
@@ -599,26 +604,26 @@ A mesh at 10% would leave nothing for the levels below it, so we take 25%. M8 an
    * - Level
      - Basis
      - Drop
-   * - M8 and M9 mesh
-     - the solution above, worst alignment
-     - 8.4 mV
+   * - M7, M8 and M9
+     - the sheet above
+     - 6.1 mV
    * - Vias from M8 to M6
-     - multi-cut arrays at each crossing, 0.16 mA per crossing beside the small macros
-     - 0.2 mV
+     - 175 cuts at each M7 and M8 crossing, 28 at each M6 and M7 crossing, 0.8 mA a crossing
+     - 0.3 mV
    * - M6 straps
-     - 1.3 ohm/um, fed every 6.4 um, 25 uA/um over a small macro
-     - 0.2 mV
+     - 1.3 ohm/um, fed every 10.8 um, 74 uA/um over a small macro
+     - 1.4 mV
+   * - Vias from M6 to M5
+     - two bar cuts (5.9 ohm) at each crossing, 0.4 mA a crossing
+     - 2.4 mV
    * - M5 straps
-     - 3.9 ohm/um, fed every 5.4 um, 25 uA/um over a small macro
-     - 0.4 mV
-   * - Vias from M5 to M2, and rails
-     - 46 ohm per single-cut stack, rails fed every 5.4 um, at ten times the average cell power
-     - 1.0 mV
+     - 3.9 ohm/um, fed every 5.4 um, 74 uA/um
+     - 1.1 mV
    * - Total
      -
-     - 10.2 mV of 17.5 mV
+     - 11.3 mV of 17.5 mV
 
-The sign-off drop uses the kit's own resistances and the routed design's power, and it replaces this table.
+Sign-off measured 9.3 mV (1.32%) on VDD and 5.8 mV (0.83%) on VSS on the routed design at 67.4 mW (``runs/grid_1.rst``). The worst VDD point lies over the walk cache's macro, and that figure replaces this table.
 
 Clock tree
 ----------
@@ -727,8 +732,8 @@ Estimates and the runs that replace them
    * - Hold buffers on the macro inputs, macro clock arrival
      - clock plan
      - the clock-tree stage (runs/clock_tree.rst)
-   * - 10 mW of cell power, 10.2 mV of drop
+   * - 10 mW of cell power, 11.3 mV of drop
      - power grid
-     - the first routed design's power and IR figures (runs/signoff_3.rst)
+     - measured 11.1 mW of cells and 9.3 mV on VDD (runs/grid_1.rst)
 
 Timing figures that rest on the macros' typical-only Liberty are estimates, however they are derated.

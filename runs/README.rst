@@ -72,8 +72,18 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - 328
      - 7,757 um2, 54.6%
+   * - `grid_1 <grid_1.rst>`_
+     - 718c675
+     - GDS, then sign-off's grid, drop, DRC and routing groups
+     - +47.0 (flow)
+     - 0
+     - +6.8 (flow)
+     - 0
+     - 0
+     - 54.7%
 
-The layout at the head of the flow (every port buffered, including the resets)
-has been routed but not yet signed off: setup +124.3 ps, hold +6.4 ps on the
-flow's extraction, 48,404 cells, 54.6% utilization, no router violations. The
-pictures in ``doc/`` show it.
+Before the grid change, the layout at the head of the flow (every port
+buffered, including the resets) had been routed but not signed off: setup
++124.3 ps, hold +6.4 ps on the flow's extraction, 48,404 cells, 54.6%
+utilization, no router violations. The pictures in ``doc/`` show it. The head
+is now the layout of ``grid_1``.
