@@ -111,8 +111,13 @@ compare, with 50 ps of clock skew against it (launch 294.8 ps, capture
 tree also uses; we have not separated that from the tree builder's own
 variation.
 
-Not checked
------------
+Not checked, and still failing
+------------------------------
+
+``scripts/check_floorplan`` fails on this layout with ``FAIL supply wires on
+['M7']``, because its list of supply layers predates the M7 straps. The list
+must take M7 before that check passes again.
+
 
 This run covered only the grid, macros, power, drop, routing and DRC groups.
 Sign-off timing on extracted parasitics, LVS and the electrical checks were
