@@ -737,3 +737,10 @@ Estimates and the runs that replace them
      - measured 11.1 mW of cells and 9.3 mV on VDD (runs/grid_1.rst)
 
 Timing figures that rest on the macros' typical-only Liberty are estimates, however they are derated.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 718c675. The first pass to GDS and sign-off called for the RTL changes that came before it (the walk response taken only for a read the L2 has accepted, hits and misses counted by the first probe, the AXI4-Lite readies closed on the AXI reset alone, six walkers), and with them the bench covers 100% of the RTL's lines and 99.6% of its branches, and catches 29 of 30 mutants and 17 of 20 in control logic. From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+At 52% starting utilization and 1.4 to 1, the frozen RTL gives a die of 232.47 x 166.05 um, 38,601.6 um2, with a core of 230.31 x 163.89 um (37,745.5 um2) inside a 1.08 um margin (runs/signoff_3.rst). That die area is the figure for a goal on ``die_area_um2`` in the locked limits.
