@@ -18,6 +18,24 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - Overflow
      - DRC
      - Cell area, utilization
+   * - `walkers <walkers.rst>`_
+     - b7ee39e, 718c675
+     - placement, 4 and 6 walkers
+     - +139.8, +165.7
+     - 0
+     - (not repaired)
+     -
+     -
+     - 6,243 and 7,074 um2, 52.6% and 52.8%
+   * - `first_placement <first_placement.rst>`_
+     - 718c675
+     - placement and trial global route
+     - +165.7
+     - 0
+     - (not repaired)
+     - 0
+     -
+     - 7,074 um2, 52.8%
    * - `clock_tree <clock_tree.rst>`_
      - 2bcc90f
      - clock tree
