@@ -20,7 +20,7 @@ Tightest routing demand            109%                 118%
 =================================  ===================  ===================
 
 The tightest demand is the trial global route's estimate at placement
-(laypnr's routability report), against what detailed routing fills with ease.
+(the layout tool's routability report), against what detailed routing fills with ease.
 At four walkers it sat beside the guest-to-host cache macros; at six it is at
 (151.6, 160.7) um in the north strip, also beside the small macros, where 1%
 of the die asks for over 100%. At global route of the same layout, 304 of
