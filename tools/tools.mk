@@ -4,3 +4,6 @@ SYNTH = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/hooks
 EQUIV = tools/equiv.sh
+
+# The commands above, for the check that they are installed.
+TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
