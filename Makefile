@@ -24,7 +24,7 @@ stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(2) | sha256sum); \
 # Runs a step with its log, and shows the log's end when the step fails.
 run = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: all synth floorplan grid scan chains place cts global-route route final gds pictures \
+.PHONY: tools-present all synth floorplan grid scan chains place cts global-route route final gds pictures \
   equiv-synth equiv early check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad signoff ci-flow clean-flow
 
 all: place
@@ -167,6 +167,12 @@ signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.v
 	  $(MAKE) --no-print-directory $(KEEP_LAYOUT) $$check CHECK_NETLIST=$(BUILD)/9_final.v CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	done; \
 	exit $$status
+
+# Every command that the flow and the checks call must be on the PATH.
+tools-present:
+	@for tool in signoff verilator python3 openroad $(TOOL_COMMANDS); do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
 
 include scripts/checks.mk
 
