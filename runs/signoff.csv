@@ -2,16 +2,16 @@ name,figure,value
 mmu,bench_cycles,24853
 mmu,bench_hit_latency_cycles,5
 mmu,bench_lookups_per_cycle,1
-mmu,cell_area_um2,7757.26
+mmu,cell_area_um2,7818.9
 mmu,core_area_um2,37745.5
 mmu,die_area_um2,38601.6
 mmu,excepted_endpoints,8
 mmu,exceptions,6
-mmu,hold_slack_ns,0.007458
+mmu,hold_slack_ns,0.00601
 mmu,max_delays_ns,3.75
 mmu,period_ns,1.25
-mmu,power_mw,66.0284
-mmu,setup_slack_ns,0.111388
+mmu,power_mw,67.3622
+mmu,setup_slack_ns,0.057844
 mmu,synth_cells,39868
 mmu,timed_endpoints,47270
-mmu,wire_length_um,508641
+mmu,wire_length_um,505439
