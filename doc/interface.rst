@@ -111,6 +111,10 @@ There are two identical ports, ``l1i_`` (instruction) and ``l1d_`` (data). Only 
      - out
      - 3
      - Fault code, see `Fault codes`_; 0 when ``rsp_fault`` is 0
+   * - ``rsp_use_once``
+     - out
+     - 1
+     - An invalidation arrived after the request was accepted; the answer serves this access but must not be kept, see `Invalidations`_
 
 Walk port
 ~~~~~~~~~
@@ -219,7 +223,7 @@ A request is accepted in a cycle in which ``req_valid`` and ``req_ready`` are bo
 
 The lookup pipeline takes one request per cycle. When both ports hold ``req_valid`` the readies alternate, so each port gets every other cycle and the block accepts one lookup per cycle in total. Both readies are low in a cycle that precedes a pipeline slot taken by a walk completion, a miss answer or an invalidation, while an invalidation is queued or in progress, while a lookup could not get a miss-queue entry, and during reset and the reset sweep.
 
-A request accepted in cycle c that hits has its response on the same port in cycle c+5, with ``rsp_valid`` high for that one cycle. Hits on one port leave in the order of acceptance. A miss is answered later, when its walk is done, on the port that it came from, and responses of misses may overtake each other and hits. The L1 TLB tells them apart by ``rsp_id``; the block never holds two unanswered requests of one port with one id unless the L1 sent them, and it answers each accepted request exactly once, unless a core reset comes first.
+A request accepted in cycle c that hits has its response on the same port in cycle c+5, with ``rsp_valid`` high for that one cycle. Hits on one port leave in the order of acceptance. A miss is answered later, when its walk is done, on the port that it came from, and responses of misses may overtake each other and hits. The L1 TLB tells them apart by ``rsp_id``, so it must not send a request with an id whose earlier request on that port is still unanswered. The block answers each accepted request exactly once, unless a core reset comes first.
 
 Access types
 ~~~~~~~~~~~~
@@ -474,6 +478,8 @@ Misses and walks
 
 A lookup that misses everywhere joins the miss queue, whose entry is reserved before the lookup is accepted, so an accepted request is never refused later. A miss waits for an earlier miss of its 4 KB page (same context and ``ea[51:12]``) that is walking or still queued, or takes a free walker, or waits in the queue in order of arrival. A miss whose page was refilled after its probe read the arrays (in the last four cycles) is looked up again, and if it misses again it is handled as a new miss. A walk ends in one pipeline slot of its own, which writes the translation on success and carries the result to the response register of its miss's port. Each miss that waited on the walk is answered in a slot of its own with the walk's result and its own permission check; after a walk fault, every waiter gets the same fault code.
 
+A walk that reaches a valid leaf succeeds, whatever the access type of the miss that started it. Its translation is written, and every miss of the walk, the first included, is checked with its own access type. A store that starts a walk to a page that is readable but not writable therefore gets fault 2, and a load waiting on the same walk gets the translation. Only the walk faults (codes 1 and 3 to 6) are shared, and none of them depends on the access type.
+
 Invalidations
 ~~~~~~~~~~~~~
 
@@ -485,7 +491,7 @@ Invalidations
    * - Kind
      - Effect
    * - address (0)
-     - Every array entry of ``inv_context`` that maps ``inv_ea`` is made invalid, in every page size. The walk-cache entries that the address indexes at each of the three table levels are made invalid.
+     - Every array entry of ``inv_context`` that maps ``inv_ea`` is made invalid, in every page size. The walk-cache entries that the address indexes at each of the three table levels are made invalid. After a nested walk has given a translation smaller than its guest leaf, it acts as a context invalidation instead, see `Large guest pages on small host pages`_.
    * - context (1)
      - Every array entry of ``inv_context`` is made invalid. The walk cache and the guest-to-host cache are emptied.
    * - all (2, 3)
@@ -493,7 +499,19 @@ Invalidations
 
 A lookup accepted in the same cycle in which ``inv_valid`` is high, or earlier, is ordered before the invalidation and may return the old translation. An address invalidation takes three pipeline slots, a context invalidation 512 and an invalidate-all 256; walk answers and replays may come between them. From the next cycle on both readies stay low until the queue is empty and the last invalidation has been written, so every lookup accepted later sees it. The hypervisor sends a context or all invalidation after it changes host tables, because the guest-to-host cache is indexed by guest-real address, which no invalidation carries.
 
-A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Such a stale walk takes no new waiters: a miss that reaches the walk unit after the invalidation is accepted, even one accepted at the L1 port a few cycles before it, starts a walk of its own, and only that later walk writes. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it is accepted, so a walk that starts later never uses them.
+Software changes the tables in memory before it sends the invalidation, so a walk that starts after the invalidation has arrived reads the new tables. A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Such a stale walk takes no new waiters: a miss that reaches the walk unit after the invalidation is accepted, even one accepted at the L1 port a few cycles before it, starts a walk of its own, and only that later walk writes. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it is accepted, so a walk that starts later never uses them. A miss that was accepted before the invalidation but still waited in the miss queue for a walker when the invalidation arrived starts its walk after that clear, reads the new tables and writes its translation.
+
+Large guest pages on small host pages
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+An address invalidation carries no page size, and the block probes each array only at the set that ``inv_ea`` indexes. That finds every entry of a page when the entry is as large as the leaf. A nested walk can give a translation smaller than its guest leaf, for instance a 2 MB guest page on 4 KB host pages, which is held as 4 KB entries in many sets, and the guest removes such a page with one address invalidation. The block therefore keeps one flag for all contexts, set when a walk ends with a translation smaller than its guest leaf. While the flag is set, every address invalidation is carried out as a context invalidation of ``inv_context``: it takes 512 slots, empties both caches and counts once in ``CNT_INV``. An invalidate-all or a core reset clears the flag, and a context invalidation leaves it.
+
+The flag is set when the walk ends, a few cycles before the response to its first miss. An address invalidation that arrives in the cycle of that response or later is carried out as a context invalidation, and one that arrives between the end of such a walk and its response may be.
+
+Answers that must not be kept
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lookup or walk ordered before an invalidation may still be in flight when the invalidation arrives, and its answer may then hold a translation that the invalidation removed. Such an answer serves the access that waits for it, but the L1 TLB must not keep it, because no later invalidation will remove it. ``rsp_use_once`` marks these answers. It is 1 in a response when ``inv_valid`` was high in the cycle in which the request was accepted or in any later cycle before the response, for hits, misses and faults alike, and 0 otherwise. This relies on an integration rule: an invalidation reaches ``inv_valid`` no later than the L1 TLBs carry it out.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -512,9 +530,15 @@ Requests that meet
    * - Invalidation against lookups
      - Lookups accepted in or before the invalidation's cycle are ordered before it; later ones see it.
    * - Invalidation against a walk or refill in flight
-     - The walk is answered normally and writes nothing. A refill whose slot came before the invalidation's is overwritten by it.
+     - The walk is answered with ``rsp_use_once`` set and writes nothing. A refill whose slot came before the invalidation's is overwritten by it.
+   * - An invalidation against a miss still queued for a walker
+     - The walk starts after the caches were cleared, reads the new tables and writes. The answer has ``rsp_use_once`` set.
+   * - Accesses of different types that miss on one page
+     - They share one walk. A valid leaf is written, and each access is checked on its own, so a store may get fault 2 while a load of the page gets the translation.
    * - An AXI4-Lite access during either reset
      - Not accepted: every AXI4-Lite ready is low while either domain is in reset.
+   * - A core reset against an AXI4-Lite transfer already taken
+     - The transfer gets exactly one response. The registers hold their reset values after the reset either way.
    * - A register write and a lookup
      - A write of ``CTX_BASE`` or ``HOST_ROOT`` takes effect for walks started after the write response; walks in flight keep the value they started with.
 
@@ -619,4 +643,4 @@ Each reset port passes through a two-flop synchronizer in its own domain, so a r
 
 No port accepts a transfer while the logic behind it is in reset. ``l1i_req_ready``, ``l1d_req_ready`` and ``walk_rsp_ready`` are low during core reset and the sweep. Every AXI4-Lite ready is low while either domain is in reset. Invalidations that arrive during core reset or the sweep are ignored, which loses nothing because the sweep empties everything. The sweep ends 256 cycles after the core reset is released inside the block, and a request that is held from then on is accepted about 260 cycles after ``rst_n`` rises.
 
-A write on AXI4-Lite whose address and data were both taken before ``rst_n`` falls still gets its response, but the register write is lost if the core domain is already in reset when it is carried out. A write or read that has not been taken waits, with the readies low, until the core reset ends. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.
+A core reset alone never leaves an AXI4-Lite transfer without its response. The AXI side carries out a write in the ``axi_clk`` cycle after it has both address and data, and answers it in the next, without waiting for the core domain. A write or read taken before the core reset therefore gets exactly one response, OKAY or SLVERR by its address alone. The write may reach its register before the reset or be dropped in it, and after the reset both look the same, because the reset returns every register to its reset value. A read returns the register as it stood in the ``clk`` cycle before its handshake, which may already be the reset value. A write or read that has not been taken waits, with the readies low, until the core reset ends. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.
