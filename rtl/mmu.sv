@@ -27,6 +27,7 @@ module mmu #(
   output logic [7:0]   l1i_rsp_attr,
   output logic         l1i_rsp_fault,
   output logic [2:0]   l1i_rsp_fault_code,
+  output logic         l1i_rsp_use_once,
 
   // DATA L1
   input  logic         l1d_req_valid,
@@ -42,6 +43,7 @@ module mmu #(
   output logic [7:0]   l1d_rsp_attr,
   output logic         l1d_rsp_fault,
   output logic [2:0]   l1d_rsp_fault_code,
+  output logic         l1d_rsp_use_once,
 
   // WALK READS TO THE L2
   output logic         walk_req_valid,
@@ -144,6 +146,7 @@ module mmu #(
   logic         clear_due;
   logic         sweep_busy;
 
+  logic         splintered_ready;
   logic         inv_accept;
   logic [1:0]   inv_accept_kind;
   logic [7:0]   inv_accept_context;
@@ -206,6 +209,7 @@ module mmu #(
     .clk              (clk),
     .reset            (pipe_reset),
     .sweep_busy       (sweep_busy),
+    .splintered_ready (splintered_ready),
     .inv_valid        (inv_valid),
     .inv_kind         (inv_kind),
     .inv_context      (inv_context),
@@ -266,6 +270,7 @@ module mmu #(
     .l1i_rsp_attr       (l1i_rsp_attr),
     .l1i_rsp_fault      (l1i_rsp_fault),
     .l1i_rsp_fault_code (l1i_rsp_fault_code),
+    .l1i_rsp_use_once   (l1i_rsp_use_once),
     .l1d_req_valid      (l1d_req_valid),
     .l1d_req_vpn        (l1d_req_ea[51:12]),
     .l1d_req_context    (l1d_req_context),
@@ -278,6 +283,8 @@ module mmu #(
     .l1d_rsp_attr       (l1d_rsp_attr),
     .l1d_rsp_fault      (l1d_rsp_fault),
     .l1d_rsp_fault_code (l1d_rsp_fault_code),
+    .l1d_rsp_use_once   (l1d_rsp_use_once),
+    .inv_valid          (inv_valid),
     .done_valid         (done_valid),
     .done_request       (done_request),
     .done_result        (done_result),
@@ -305,6 +312,7 @@ module mmu #(
     .done_request   (done_request),
     .done_result    (done_result),
     .done_write     (done_write),
+    .splintered_ready (splintered_ready),
     .inv_accept     (inv_accept),
     .inv_kind       (inv_accept_kind),
     .inv_context    (inv_accept_context),

@@ -3,6 +3,7 @@ module mmu_inv_queue (
   input  logic        clk,
   input  logic        reset,
   input  logic        sweep_busy,
+  input  logic        splintered_ready, // a walk ended smaller than its guest leaf
 
   // PORT
   input  logic        inv_valid,
@@ -42,6 +43,30 @@ module mmu_inv_queue (
   logic        push;
   logic        overflow;
 
+  // SPLINTERED TRANSLATIONS
+  // A nested walk can cache a large guest page as many small entries in
+  // other sets, which an address invalidation of one set would miss. Once
+  // such a walk has ended, address invalidations become context ones, until
+  // an invalidate-all has emptied the arrays.
+  logic splintered;
+  logic splintered_clear;
+  logic as_context;
+
+  assign splintered_clear = overflow || (accepted && accepted_kind[1]);
+  assign as_context       = inv_kind == 2'd0 && ((splintered && !splintered_clear) || splintered_ready);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      splintered <= 1'b0;
+    end
+    else if (splintered_ready) begin
+      splintered <= 1'b1;
+    end
+    else if (splintered_clear) begin
+      splintered <= 1'b0;
+    end
+  end
+
   // PORT REGISTER
   // Invalidations that arrive during reset or the sweep are dropped, because
   // the sweep clears everything.
@@ -56,7 +81,7 @@ module mmu_inv_queue (
 
   always_ff @(posedge clk) begin
     if (inv_valid) begin
-      accepted_kind    <= inv_kind;
+      accepted_kind    <= as_context ? 2'd1 : inv_kind;
       accepted_context <= inv_context;
       accepted_vpn     <= inv_vpn;
     end

@@ -27,6 +27,7 @@ module mmu_lookup_pipe
   output logic [7:0]   l1i_rsp_attr,
   output logic         l1i_rsp_fault,
   output logic [2:0]   l1i_rsp_fault_code,
+  output logic         l1i_rsp_use_once,
 
   // DATA L1
   input  logic         l1d_req_valid,
@@ -41,6 +42,10 @@ module mmu_lookup_pipe
   output logic [7:0]   l1d_rsp_attr,
   output logic         l1d_rsp_fault,
   output logic [2:0]   l1d_rsp_fault_code,
+  output logic         l1d_rsp_use_once,
+
+  // INVALIDATION PORT
+  input  logic         inv_valid,
 
   // WALK UNIT
   input  logic         done_valid,
@@ -633,6 +638,35 @@ module mmu_lookup_pipe
     .count        (replay_count)
   );
 
+  // INVALIDATIONS SINCE ACCEPTANCE
+  // One bit for each port and id, written at the request's handshake and set
+  // by every cycle of inv_valid until the response. The L1 keeps each id
+  // unique while it is unanswered, so the bit belongs to one request.
+  logic [15:0] inv_since_i;
+  logic [15:0] inv_since_d;
+  logic        accept_i;
+  logic        accept_d;
+
+  assign accept_i = grant.l1i && l1i_req_valid;
+  assign accept_d = grant.l1d && l1d_req_valid;
+
+  always_ff @(posedge clk) begin
+    for (int id = 0; id < 16; id++) begin
+      if (accept_i && l1i_req_id == 4'(id)) begin
+        inv_since_i[id] <= inv_valid;
+      end
+      else begin
+        inv_since_i[id] <= inv_since_i[id] || inv_valid;
+      end
+      if (accept_d && l1d_req_id == 4'(id)) begin
+        inv_since_d[id] <= inv_valid;
+      end
+      else begin
+        inv_since_d[id] <= inv_since_d[id] || inv_valid;
+      end
+    end
+  end
+
   // C+5: RESPONSE AND MISS REGISTERS
 
   logic respond_i;
@@ -661,12 +695,14 @@ module mmu_lookup_pipe
     l1i_rsp_attr       <= respond_i ? answer.attr : '0;
     l1i_rsp_fault      <= respond_i && answer.fault;
     l1i_rsp_fault_code <= respond_i ? answer.fault_code : '0;
+    l1i_rsp_use_once   <= respond_i && (inv_since_i[slot4.request.id] || inv_valid);
     l1d_rsp_id         <= respond_d ? slot4.request.id : '0;
     l1d_rsp_rpn        <= respond_d ? answer.rpn : '0;
     l1d_rsp_size       <= respond_d ? answer.size : '0;
     l1d_rsp_attr       <= respond_d ? answer.attr : '0;
     l1d_rsp_fault      <= respond_d && answer.fault;
     l1d_rsp_fault_code <= respond_d ? answer.fault_code : '0;
+    l1d_rsp_use_once   <= respond_d && (inv_since_d[slot4.request.id] || inv_valid);
   end
 
   always_ff @(posedge clk) begin
@@ -701,7 +737,7 @@ module mmu_lookup_pipe
       ev_fault  <= 1'b0;
     end
     else begin
-      ev_lookup <= (grant.l1i && l1i_req_valid) || (grant.l1d && l1d_req_valid);
+      ev_lookup <= accept_i || accept_d;
       // a lookup counts once, by its first probe
       ev_hit    <= lookup_hit && !kind4.replay;
       ev_miss   <= lookup_miss && !kind4.replay;

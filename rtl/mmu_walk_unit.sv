@@ -19,6 +19,7 @@ module mmu_walk_unit
   output request_t     done_request,
   output translation_t done_result,
   output logic         done_write,
+  output logic         splintered_ready,  // a walk ended smaller than its guest leaf
 
   // INVALIDATIONS
   input  logic         inv_accept,
@@ -56,6 +57,7 @@ module mmu_walk_unit
   logic [WALKERS-1:0]        result_ready;
   logic [WALKERS-1:0]        release_result;
   translation_t [WALKERS-1:0] result;
+  logic [WALKERS-1:0]        result_splintered;
   logic [WALKERS-1:0][39:0]  vpn;
   logic [WALKERS-1:0][7:0]   walk_context;
 
@@ -113,6 +115,8 @@ module mmu_walk_unit
 
   assign flush = !reset && (ctx_base != ctx_base_seen || host_root != host_root_seen);
 
+  assign splintered_ready = (result_ready & result_splintered) != '0;
+
   // MISS QUEUE
   mmu_miss_queue #(
     .WALKERS (WALKERS)
@@ -163,6 +167,7 @@ module mmu_walk_unit
       .result_ready        (result_ready[w]),
       .release_result      (release_result[w]),
       .result              (result[w]),
+      .result_splintered   (result_splintered[w]),
       .vpn                 (vpn[w]),
       .walk_context        (walk_context[w]),
       .inv_accept          (inv_accept),

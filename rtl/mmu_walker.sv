@@ -15,6 +15,7 @@ module mmu_walker
   output logic         result_ready,
   input  logic         release_result,
   output translation_t result,
+  output logic         result_splintered, // smaller than the guest leaf
   output logic [39:0]  vpn,
   output logic [7:0]   walk_context,
 
@@ -253,6 +254,7 @@ module mmu_walker
             stale              <= inv_accept || flush;
             secondary          <= 1'b0;
             result             <= '0;
+            result_splintered  <= 1'b0;
           end
         end
 
@@ -428,14 +430,15 @@ module mmu_walker
 
         TRANSLATED: begin
           if (leaf_purpose) begin
-            result.size    <= final_size;
-            result.rpn     <= host_page & page_mask(final_size);
-            result.attr    <= leaf_attr;
-            result.read    <= leaf_rwxu[0] && host_rwx[0];
-            result.write   <= leaf_rwxu[1] && host_rwx[1];
-            result.execute <= leaf_rwxu[2] && host_rwx[2];
-            result.user    <= leaf_rwxu[3];
-            state          <= DONE;
+            result.size       <= final_size;
+            result.rpn        <= host_page & page_mask(final_size);
+            result.attr       <= leaf_attr;
+            result.read       <= leaf_rwxu[0] && host_rwx[0];
+            result.write      <= leaf_rwxu[1] && host_rwx[1];
+            result.execute    <= leaf_rwxu[2] && host_rwx[2];
+            result.user       <= leaf_rwxu[3];
+            result_splintered <= host_size < leaf_size;
+            state             <= DONE;
           end
           else begin
             table_page         <= host_page;
