@@ -61,6 +61,7 @@ $(BUILD)/5_place.odb: $(BUILD)/4_chains.odb $(call stamp,place,flow/place.tcl $(
 	@grep -h "GRT-9041" $(LOGS)/5_place.log
 
 $(BUILD)/5_place.def $(BUILD)/5_place.v: $(BUILD)/5_place.odb
+	@true
 
 # CLOCK TREE AND ROUTING
 # These stages time the slow, typical and fast corners together: setup is
@@ -95,6 +96,7 @@ $(BUILD)/9_final.odb: $(BUILD)/8_route.odb $(call stamp,finish,flow/finish.tcl $
 	@cat $(BUILD)/reports/9_final_summary.txt
 
 $(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.odb
+	@true
 
 # GDS
 # The cells' layouts are merged into the routed DEF. The technology file names
