@@ -24,7 +24,7 @@ stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(2) | sha256sum); \
 # Runs a step with its log, and shows the log's end when the step fails.
 run = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
-.PHONY: tools-present all synth floorplan grid scan chains place cts global-route route final gds pictures \
+.PHONY: tools-present all synth floorplan grid scan chains place cts global-route route final gds views pictures \
   equiv-synth equiv early check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad signoff ci-flow clean-flow
 
 all: place
@@ -113,6 +113,23 @@ $(BUILD)/9_final.gds: $(BUILD)/9_final.def
 	$(call run,GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(TOP) -rd in_def=$< -rd in_files="$(KIT_GDS)" \
 	  -rd seal_file= -rd layer_map= -rd out_file=$@ -rd tech_file=$(BUILD)/klayout.lyt -r $(FLOW_HOME)/util/def2stream.py,9_gds)
 
+# HAND-OFF VIEWS
+# The LEF abstract and a Liberty model for each corner, written one corner a
+# session, beside the GDS, netlist, parasitics and constraints.
+VIEWS = $(BUILD)/views
+
+views: $(VIEWS)/$(TOP).lef
+
+$(VIEWS)/$(TOP).lef: $(BUILD)/9_final.gds $(BUILD)/9_final.odb $(call stamp,views,flow/views.tcl $(FLOW_SETUP))
+	@for corner in $(CORNERS); do \
+	  $(call run,FLOW_CORNERS=$$corner $(LAYOUT) flow/views.tcl,views_$$corner); \
+	done
+	cp $(BUILD)/9_final.gds $(VIEWS)/$(TOP).gds
+	cp $(BUILD)/9_final.v $(VIEWS)/$(TOP).v
+	cp $(BUILD)/9_final.spef $(VIEWS)/$(TOP).spef
+	cp $(SDC) $(VIEWS)/
+	@ls $(VIEWS)
+
 # PICTURES
 # Committed in doc/ for the README; make pictures draws them again.
 pictures: doc/layout.png doc/placement.png
@@ -162,7 +179,7 @@ SIGNOFF_JOBS ?= $(THREADS)
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
 SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 
-signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.v
+signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.v views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
