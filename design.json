@@ -79,7 +79,12 @@
       "+test=array_rules",
       "+test=registers",
       "+test=fill_stage",
-      "+test=random_mix +seed=2"
+      "+test=random_mix +seed=2",
+      "+test=splintered_pages",
+      "+test=queued_walk_inv",
+      "+test=use_once",
+      "+test=shared_walk_access",
+      "+test=core_reset_axi"
     ]
   },
   "spec": "doc/interface.rst",
