@@ -84,7 +84,8 @@
       "+test=queued_walk_inv",
       "+test=use_once",
       "+test=shared_walk_access",
-      "+test=core_reset_axi"
+      "+test=core_reset_axi",
+      "+test=stale_after_handshake"
     ]
   },
   "spec": "doc/interface.rst",
