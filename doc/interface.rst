@@ -506,7 +506,7 @@ Large guest pages on small host pages
 
 An address invalidation carries no page size, and the block probes each array only at the set that ``inv_ea`` indexes. That finds every entry of a page when the entry is as large as the leaf. A nested walk can give a translation smaller than its guest leaf, for instance a 2 MB guest page on 4 KB host pages, which is held as 4 KB entries in many sets, and the guest removes such a page with one address invalidation. The block therefore keeps one flag for all contexts, set when a walk ends with a translation smaller than its guest leaf. While the flag is set, every address invalidation is carried out as a context invalidation of ``inv_context``: it takes 512 slots, empties both caches and counts once in ``CNT_INV``. An invalidate-all or a core reset clears the flag, and a context invalidation leaves it.
 
-The flag is set when the walk ends, a few cycles before the response to its first miss. An address invalidation that arrives in the cycle of that response or later is carried out as a context invalidation, and one that arrives between the end of such a walk and its response may be.
+The flag is set when such a walk ends, a few cycles before the response to its first miss, and a stale walk sets it too, although it writes nothing. An address invalidation is carried out as a context invalidation when it arrives in or after the cycle of any response that carries such a translation, to the walk's first miss or to a waiter. It is carried out as an address invalidation when it arrives before the walk's last read has been answered, and it may be either in between. An invalidate-all, or a queue overflow that becomes one, clears the flag for the invalidations that arrive after it, and a walk that ends while the invalidate-all is still being carried out may set it again.
 
 Answers that must not be kept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -643,4 +643,6 @@ Each reset port passes through a two-flop synchronizer in its own domain, so a r
 
 No port accepts a transfer while the logic behind it is in reset. ``l1i_req_ready``, ``l1d_req_ready`` and ``walk_rsp_ready`` are low during core reset and the sweep. Every AXI4-Lite ready is low while either domain is in reset. Invalidations that arrive during core reset or the sweep are ignored, which loses nothing because the sweep empties everything. The sweep ends 256 cycles after the core reset is released inside the block, and a request that is held from then on is accepted about 260 cycles after ``rst_n`` rises.
 
-A core reset alone never leaves an AXI4-Lite transfer without its response. The AXI side carries out a write in the ``axi_clk`` cycle after it has both address and data, and answers it in the next, without waiting for the core domain. A write or read taken before the core reset therefore gets exactly one response, OKAY or SLVERR by its address alone. The write may reach its register before the reset or be dropped in it, and after the reset both look the same, because the reset returns every register to its reset value. A read returns the register as it stood in the ``clk`` cycle before its handshake, which may already be the reset value. A write or read that has not been taken waits, with the readies low, until the core reset ends. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.
+A core reset alone never leaves an AXI4-Lite transfer without its response. The AXI side carries out a write in the ``axi_clk`` cycle after it has both address and data and answers it in the next, and it answers a read in the ``axi_clk`` cycle after its handshake, without waiting for the core domain. The AXI4-Lite readies close at the first ``axi_clk`` edge after the core reset reaches the AXI side, and the registers and counters take the reset one ``clk`` cycle later, so no transfer is taken while they are in reset.
+
+A transfer taken before the core reset therefore gets exactly one response. A read returns the register as it was before the reset. A write is answered OKAY or SLVERR by its address alone, and it may reach its register before the reset or be dropped in it. After the reset both look the same, because the reset returns every register to its reset value. A write whose address was taken before the reset and whose data comes after it waits with ``axi_wready`` low, and writes its value once the reset has ended. A transfer that has not been taken waits, with the readies low, until the core reset ends, and a held transfer is taken within eight ``clk`` cycles after ``rst_n`` rises. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.

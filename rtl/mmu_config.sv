@@ -84,11 +84,21 @@ module mmu_config #(
     .read_error    (read_error)
   );
 
+  // REGISTER RESET
+  // The registers enter the core reset one clk cycle after the AXI side sees
+  // it, because the readies close only at the next axi_clk edge. No transfer
+  // is then taken while a register is in reset.
+  logic register_reset;
+
+  always_ff @(posedge clk) begin
+    register_reset <= reset;
+  end
+
   mmu_regs #(
     .WALKERS (WALKERS)
   ) u_regs (
     .clk             (clk),
-    .reset           (reset),
+    .reset           (register_reset),
     .scan_en         (scan_en),
     .write_request   (write_request),
     .write_index     (write_index),
