@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench runs are those of tb/README.rst, chosen with ``+test=NAME``. The message model is model/messages.m. Flow runs are named by their record in runs/.
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench runs are those of tb/README.rst, chosen with ``+test=NAME``. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix.
 
 .. list-table::
    :header-rows: 1
@@ -103,3 +103,33 @@ The plan was reviewed against the statement of work before any design work, by w
      - The kit ships Liberty but no Verilog model, so the project writes one, and the plan says so.
      - the sign-off macros check (model pins against the LEF)
      - pass (sign-off macros check, runs/signoff_3.rst)
+   * - 16
+     - A guest maps 2 MB at X and the host backs it with scattered 4 KB pages, so the block holds the translation as 4 KB entries in many sets. The guest unmaps the page and sends one address invalidation for X, which probes only X's sets. The entry for X+0x5000 stays valid and keeps returning the old real page.
+     - serious
+     - A flag, set when a walk ends with a translation smaller than its guest leaf and cleared by an invalidate-all, turns every later address invalidation into a context invalidation of its context (RTL 2fe6ddf). The specification gives the rule and its timing.
+     - ``+test=splintered_pages`` (2 MB on 4 KB, 64 KB on 4 KB, 1 GB on 2 MB, the flag across a context invalidation and cleared by an invalidate-all)
+     - failed on 0b01d84 (X+0x5000 hit with the old page at c+5); passes on 2fe6ddf and later
+   * - 17
+     - A miss waits in the miss queue while every walker is busy, and the walk cache points at its page's old table. The table is replaced and an address invalidation queued behind a context sweep. A walker that starts later, before the invalidation runs, could take the old pointer and write the old translation.
+     - serious
+     - Already handled. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it arrives, and walks in flight then are marked stale, so a walk that starts later reads only the new tables. The specification now states the case and that software changes the tables before it invalidates.
+     - ``+test=queued_walk_inv`` (the walker freed at a sweep of cycles around the invalidation's arrival)
+     - pass on 0b01d84 and later; no change
+   * - 18
+     - A walk in flight when an invalidation arrives answers its miss with the old translation and writes nothing here, but the L1 TLB cannot tell the answer from any other and keeps it, and no later invalidation removes it.
+     - serious
+     - A response bit ``rsp_use_once`` on both L1 ports, set when ``inv_valid`` was high from the request's handshake to the cycle before the response, from one bit per port and id (RTL 2fe6ddf). The L1 TLB may use such an answer for its access but must not keep it. The L1 keeps ids unique while unanswered.
+     - ``+test=use_once`` (invalidations at every offset from c to c+6 of hits on both ports, during walks and their waiters), and the bench's check of the bit in every response of every run
+     - the ports did not exist on 0b01d84; passes on 2fe6ddf and later
+   * - 19
+     - A store to a readable but not writable page misses and walks, and a load of the page waits on that walk. If a permission failure counted as a walk fault, the load would get the store's fault.
+     - moderate
+     - Already handled. The walker has no permission check; permissions are checked per access at c+4 and for each waiter. The specification now says that a walk reaching a valid leaf always succeeds and only access-independent faults are shared.
+     - ``+test=shared_walk_access`` (native, nested and hashed, store as leader and as waiter, fetch and user accesses)
+     - pass on 0b01d84 and later; no change
+   * - 20
+     - With ``rst_n`` alone, an AXI4-Lite transfer already taken could lose its completion on the core side and leave the master waiting for ever.
+     - serious
+     - Already handled for the response: the AXI side carries out and answers every transfer by itself. The new case showed that the readies stayed open up to a ``clk`` cycle after the registers had entered reset; the registers now take the reset a cycle after the AXI side (RTL 6c98407). The specification says what a transfer taken before the reset sees.
+     - ``+test=core_reset_axi`` (``rst_n`` falling at each offset around write and read handshakes)
+     - responses held on 0b01d84; the late readies were fixed in 6c98407

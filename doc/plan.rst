@@ -348,13 +348,13 @@ Pin counts from the port list of ``mmu``, by edge:
    * - South
      - Instruction L1
      - 68
-     - 60
-     - 128
+     - 61
+     - 129
    * - South
      - Data L1
      - 68
-     - 60
-     - 128
+     - 61
+     - 129
    * - South
      - Fill bus out
      - 0
@@ -386,7 +386,7 @@ Pin counts from the port list of ``mmu``, by edge:
      -
      - 0
 
-That is 1,121 pins on the north edge, 808 on the south edge and 178 on the west edge, 2,107 in all. North and south pins use the vertical layers (M5 at 0.048 um, M7 at 0.064 um), west pins the horizontal ones (M4 at 0.048 um, M6 at 0.064 um). We keep at least two tracks between pins, the pin placer's own default, so that every pin has room for its via.
+That is 1,121 pins on the north edge, 810 on the south edge and 178 on the west edge, 2,109 in all. North and south pins use the vertical layers (M5 at 0.048 um, M7 at 0.064 um), west pins the horizontal ones (M4 at 0.048 um, M6 at 0.064 um). We keep at least two tracks between pins, the pin placer's own default, so that every pin has room for its via.
 
 .. list-table::
    :header-rows: 1
@@ -405,8 +405,8 @@ That is 1,121 pins on the north edge, 808 on the south edge and 178 on the west 
      - 54.6 um
    * - L1 ports
      - 145.3 um, under the first three pairs
-     - 0.568 um (11.8 M5 tracks)
-     - 24.6 um
+     - 0.563 um (11.7 M5 tracks)
+     - 24.8 um
    * - Invalidations
      - lower third of the west edge, 54.8 um clear of the corner
      - 1.07 um
@@ -742,5 +742,7 @@ RTL freeze
 ----------
 
 The RTL is frozen at commit 718c675. The first pass to GDS and sign-off called for the RTL changes that came before it (the walk response taken only for a read the L2 has accepted, hits and misses counted by the first probe, the AXI4-Lite readies closed on the AXI reset alone, six walkers), and with them the bench covers 100% of the RTL's lines and 99.6% of its branches, and catches 29 of 30 mutants and 17 of 20 in control logic. From here on, an RTL change needs a reason from a report, a review or a failing test, named in its commit.
+
+After the freeze, the second review of the plan (doc/design_review.rst, rows 16 to 20) changed the RTL twice. Commit 2fe6ddf added the ``rsp_use_once`` outputs of both L1 ports, from one bit per port and id (row 18), and the flag that turns address invalidations into context invalidations after a walk has cached a guest page as smaller entries (row 16). They add 2 ports and 41 flops (32 for the ids, 2 response bits, one per walker and the flag) with their gates. Commit 6c98407 resets the configuration registers one ``clk`` cycle after the AXI side, so that the AXI4-Lite readies are closed before any register is in reset (row 20), with one more flop.
 
 At 52% starting utilization and 1.4 to 1, the frozen RTL gives a die of 232.47 x 166.05 um, 38,601.6 um2, with a core of 230.31 x 163.89 um (37,745.5 um2) inside a 1.08 um margin (runs/signoff_3.rst). That die area is the figure for a goal on ``die_area_um2`` in the locked limits.
