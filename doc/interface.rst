@@ -643,6 +643,6 @@ Each reset port passes through a two-flop synchronizer in its own domain, so a r
 
 No port accepts a transfer while the logic behind it is in reset. ``l1i_req_ready``, ``l1d_req_ready`` and ``walk_rsp_ready`` are low during core reset and the sweep. Every AXI4-Lite ready is low while either domain is in reset. Invalidations that arrive during core reset or the sweep are ignored, which loses nothing because the sweep empties everything. The sweep ends 256 cycles after the core reset is released inside the block, and a request that is held from then on is accepted about 260 cycles after ``rst_n`` rises.
 
-A core reset alone never leaves an AXI4-Lite transfer without its response. The AXI side carries out a write in the ``axi_clk`` cycle after it has both address and data and answers it in the next, and it answers a read in the ``axi_clk`` cycle after its handshake, without waiting for the core domain. The AXI4-Lite readies close at the first ``axi_clk`` edge after the core reset reaches the AXI side, and the registers and counters take the reset one ``clk`` cycle later, so no transfer is taken while they are in reset.
+A core reset alone never leaves an AXI4-Lite transfer without its response. The AXI side carries out a write in the ``axi_clk`` cycle after it has both address and data and answers it in the next, and it answers a read in the ``axi_clk`` cycle after its handshake, without waiting for the core domain. The core reset reaches the AXI side when it takes effect in the core domain, two or three ``clk`` cycles after ``rst_n`` falls. The AXI4-Lite readies close at the first ``axi_clk`` edge after that, and the registers and counters take the reset one ``clk`` cycle later, so no transfer is taken while they are in reset.
 
 A transfer taken before the core reset therefore gets exactly one response. A read returns the register as it was before the reset. A write is answered OKAY or SLVERR by its address alone, and it may reach its register before the reset or be dropped in it. After the reset both look the same, because the reset returns every register to its reset value. A write whose address was taken before the reset and whose data comes after it waits with ``axi_wready`` low, and writes its value once the reset has ended. A transfer that has not been taken waits, with the readies low, until the core reset ends, and a held transfer is taken within eight ``clk`` cycles after ``rst_n`` rises. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.
