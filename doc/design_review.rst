@@ -132,4 +132,4 @@ The plan was reviewed against the statement of work before any design work, by w
      - serious
      - Already handled for the response: the AXI side carries out and answers every transfer by itself. The new case showed that the readies stayed open up to a ``clk`` cycle after the registers had entered reset; the registers now take the reset a cycle after the AXI side (RTL 6c98407). The specification says what a transfer taken before the reset sees.
      - ``+test=core_reset_axi`` (``rst_n`` falling at each offset around write and read handshakes)
-     - responses held on 0b01d84; the late readies were fixed in 6c98407
+     - every transfer answered on 0b01d84; a read taken four cycles after the reset was sampled returned the reset value there and on 2fe6ddf; passes on 6c98407
