@@ -69,23 +69,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=core_reset",
+      "+test=core_reset,core_reset_axi",
       "+test=axi_reset",
-      "+test=inv_race",
-      "+test=nested_caches",
+      "+test=inv_race,queued_walk_inv,use_once,stale_after_handshake",
+      "+test=nested_caches,splintered_pages",
       "+test=hashed",
-      "+test=faults",
+      "+test=faults,shared_walk_access",
       "+test=walk_stress",
       "+test=array_rules",
       "+test=registers",
       "+test=fill_stage",
-      "+test=random_mix +seed=2",
-      "+test=splintered_pages",
-      "+test=queued_walk_inv",
-      "+test=use_once",
-      "+test=shared_walk_access",
-      "+test=core_reset_axi",
-      "+test=stale_after_handshake"
+      "+test=random_mix +seed=2"
     ]
   },
   "spec": "doc/interface.rst",
