@@ -71,7 +71,7 @@
       "+test=workload",
       "+test=core_reset,core_reset_axi",
       "+test=axi_reset",
-      "+test=inv_race,queued_walk_inv,use_once,stale_after_handshake",
+      "+test=inv_race,queued_walk_inv,use_once,stale_after_handshake,walk_cache_write_race",
       "+test=nested_caches,splintered_pages",
       "+test=hashed",
       "+test=faults,shared_walk_access",
