@@ -499,7 +499,7 @@ Invalidations
 
 A lookup accepted in the same cycle in which ``inv_valid`` is high, or earlier, is ordered before the invalidation and may return the old translation. An address invalidation takes three pipeline slots, a context invalidation 512 and an invalidate-all 256; walk answers and replays may come between them. From the next cycle on both readies stay low until the queue is empty and the last invalidation has been written, so every lookup accepted later sees it. The hypervisor sends a context or all invalidation after it changes host tables, because the guest-to-host cache is indexed by guest-real address, which no invalidation carries.
 
-Software changes the tables in memory before it sends the invalidation, so a walk that starts after the invalidation has arrived reads the new tables. A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Such a stale walk takes no new waiters: a miss that reaches the walk unit after the invalidation is accepted, even one accepted at the L1 port a few cycles before it, starts a walk of its own, and only that later walk writes. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it is accepted, so a walk that starts later never uses them. A miss that was accepted before the invalidation but still waited in the miss queue for a walker when the invalidation arrived starts its walk after that clear, reads the new tables and writes its translation.
+Software changes the tables in memory before it sends the invalidation, so a walk that starts after the invalidation has arrived reads the new tables. A walk in flight when an invalidation is accepted is not restarted. It finishes and answers its own miss and the misses waiting on it, but writes nothing into the arrays, the walk cache or the guest-to-host cache. Such a stale walk takes no new waiters: a miss that reaches the walk unit after the invalidation is accepted, even one accepted at the L1 port a few cycles before it, starts a walk of its own, and only that later walk writes. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it is accepted, so a walk that starts later never uses them. A miss that was accepted before the invalidation but still waited in the miss queue for a walker when the invalidation arrived starts its walk after that clear, reads the new tables and writes its translation. A walk that starts in the cycle after the invalidation arrives counts as in flight, so it writes nothing, and its page is walked again on the next miss.
 
 Large guest pages on small host pages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -532,7 +532,7 @@ Requests that meet
    * - Invalidation against a walk or refill in flight
      - The walk is answered with ``rsp_use_once`` set and writes nothing. A refill whose slot came before the invalidation's is overwritten by it.
    * - An invalidation against a miss still queued for a walker
-     - The walk starts after the caches were cleared, reads the new tables and writes. The answer has ``rsp_use_once`` set.
+     - The walk starts after the caches were cleared, reads the new tables and writes, unless it starts in the cycle after the invalidation arrives. The answer has ``rsp_use_once`` set.
    * - Accesses of different types that miss on one page
      - They share one walk. A valid leaf is written, and each access is checked on its own, so a store may get fault 2 while a load of the page gets the translation.
    * - An AXI4-Lite access during either reset
