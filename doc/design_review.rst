@@ -113,7 +113,7 @@ The plan was reviewed against the statement of work before any design work, by w
      - A miss waits in the miss queue while every walker is busy, and the walk cache points at its page's old table. The table is replaced and an address invalidation queued behind a context sweep. A walker that starts later, before the invalidation runs, could take the old pointer and write the old translation.
      - serious
      - Already handled. The walk-cache and guest-to-host entries that an invalidation removes are removed in the cycle after it arrives, and walks in flight then are marked stale, so a walk that starts later reads only the new tables. The specification now states the case and that software changes the tables before it invalidates.
-     - ``+test=queued_walk_inv`` (the walker freed at a sweep of cycles around the invalidation's arrival)
+     - ``+test=queued_walk_inv`` (the walker freed at a sweep of cycles around the invalidation's arrival), and ``+test=walk_cache_write_race`` (a walk-cache write swept across the invalidation's acceptance)
      - pass on 0b01d84 and later; no change
    * - 18
      - A walk in flight when an invalidation arrives answers its miss with the old translation and writes nothing here, but the L1 TLB cannot tell the answer from any other and keeps it, and no later invalidation removes it.
