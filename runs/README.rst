@@ -126,9 +126,19 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - 0
      - 7,902 um2, 54.9%
+   * - `signoff_7 <signoff_7.rst>`_
+     - 6c98407
+     - whole sign-off, PASS (bench 5f6bfbc)
+     - +119.4
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 7,902 um2, 54.9%
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
 the flow's extraction, 48,404 cells, 54.6% utilization, no router
 violations. The head of the flow is now the layout of RTL 6c98407, signed off in
-``signoff_6``, and the pictures in ``doc/`` show it.
+``signoff_6`` and again, with the final bench, in ``signoff_7``; the pictures
+in ``doc/`` show it.
