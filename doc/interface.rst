@@ -473,6 +473,25 @@ Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB 
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
+In the B1 stepping a lookup that hits in more than one page size is not answered from the arrays (see Double hits in B1).
+
+Double hits in B1
+~~~~~~~~~~~~~~~~~
+
+A0 and B1 differ only in this rule. Two page sizes can hold one page only when software changed a page's size without the invalidation that it owes, so B1 does not trust either entry and asks the tables again.
+
+A lookup with a legal access type whose probe hits in two or more of the four arrays is a double hit. A hit in the 1 GB array together with a smaller size counts, as do three or four sizes. The lookup is handled exactly like a miss from its probe on: it counts once in ``CNT_MISS``, leaves the pseudo-LRU bits as they were, is looked up again if a refill of its page came after its probe read the arrays, and otherwise waits for a walk of its 4 KB page or starts one. It is answered from that walk, with its own permission check, like any other miss. A double hit also sets ``STATUS.DOUBLE_HIT``, one or two cycles after its probe, whether or not the walk succeeds. The bit stays set until software writes 1 to it or a core reset clears it. A lookup with an illegal access type is answered with fault 7 as in A0 and never sets the bit.
+
+A double hit that starts a walk marks it. The refill slot of a marked walk removes every entry of the page before it writes the translation:
+
+- In each of the three SRAM arrays every way of the page's set is written. The pseudo-LRU victim of the translation's own size gets the translation and every other way is written invalid, so other pages that share those sets are dropped as well.
+- Every 1 GB entry that holds the page is cleared, except the entry that a 1 GB translation is written into.
+- The pseudo-LRU bits of the written set are updated as for any refill.
+
+A probe accepted after that slot therefore hits in exactly one size. A marked walk that faults, or that goes stale at an invalidation, writes nothing, like any other walk, so the entries stay and the next lookup of the page is a double hit again. A double hit that finds a walk of its page already under way waits for it and does not mark it. That walk's refill writes only its own size, and the next lookup of the page is a double hit that starts a marked walk of its own.
+
+No double hit loops. Every miss is answered by the walk that it started or waited for, never by a later probe. A double hit that is looked up again because of a refill is looked up once for that refill, and a walk takes far longer than the four cycles in which a refill causes a second look, so a page that is looked up without pause is answered from one walk after another while its entries are doubled, and from the arrays once a marked walk has succeeded.
+
 Misses and walks
 ~~~~~~~~~~~~~~~~
 
@@ -539,6 +558,14 @@ Requests that meet
      - Not accepted: every AXI4-Lite ready is low while either domain is in reset.
    * - A core reset against an AXI4-Lite transfer already taken
      - The transfer gets exactly one response. The registers hold their reset values after the reset either way.
+   * - B1: a double hit and a refill of its page
+     - A refill written before the double hit's probe read the arrays is what the probe sees. A refill written after it makes the double hit look up again; if that look finds one size it is a hit, and if it finds two it is a double hit again, with ``STATUS.DOUBLE_HIT`` set once more.
+   * - B1: a double hit and an invalidation
+     - A double hit accepted in or before the invalidation's cycle is ordered before it. Its walk, if the invalidation finds it in flight, goes stale, answers with ``rsp_use_once`` set and removes nothing. An address invalidation of the page removes both entries, as in A0.
+   * - B1: a double hit and a core reset
+     - The reset drops the miss without a response, the sweep removes every entry, and ``STATUS.DOUBLE_HIT`` returns to 0. An AXI4-Lite reset alone keeps the bit.
+   * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit
+     - A double hit whose bit setting falls in the cycle of the write leaves the bit set. One that falls earlier is cleared by the write.
    * - A register write and a lookup
      - A write of ``CTX_BASE`` or ``HOST_ROOT`` takes effect for walks started after the write response; walks in flight keep the value they started with.
 
@@ -558,8 +585,8 @@ Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D4D5500 + ``WALKERS``
-     - Block identity; bits 3:0 give the number of walkers
+     - 0x4D4D5500 + ``WALKERS`` (A0), 0x4D4D5510 + ``WALKERS`` (B1)
+     - Block identity; bits 3:0 give the number of walkers and bits 7:4 the stepping (0 for A0, 1 for B1)
    * - 0x004
      - ``CTRL``
      - RW
@@ -569,7 +596,7 @@ Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the 
      - ``STATUS``
      - RW1C
      - 0x0
-     - Bit 0 ``DOUBLE_HIT``: reserved for the B1 stepping, reads 0. Bit 1 ``INV_OVERFLOW``: the invalidation queue overflowed. Bit 2 ``WALK_ERROR``: a walk read returned an error. Bit 3 ``SWEEP`` (RO): the reset sweep is in progress. Writing 1 to bits 1 and 2 clears them.
+     - Bit 0 ``DOUBLE_HIT``: in A0 reads 0; in B1 a lookup hit in two or more page sizes (see Double hits in B1). Bit 1 ``INV_OVERFLOW``: the invalidation queue overflowed. Bit 2 ``WALK_ERROR``: a walk read returned an error. Bit 3 ``SWEEP`` (RO): the reset sweep is in progress. Writing 1 to bits 1 and 2, and in B1 to bit 0, clears them. A bit that is set by its event in the cycle of the clearing write stays set.
    * - 0x010
      - ``CTX_BASE_LO``
      - RW
