@@ -5,5 +5,10 @@ LAYOUT = laypnr -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/hooks
 EQUIV = tools/equiv.sh
 
+# Log lines that sum up synthesis (cells and area) and the routing estimate
+# after placement (overflow), which the Makefile shows.
+SYNTH_SUMMARY = FLOW-040
+ROUTING_ESTIMATE_SUMMARY = GRT-9041
+
 # The commands above, for the check that they are installed.
 TOOL_COMMANDS = gatesyn laypnr poppy eqcheck
