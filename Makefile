@@ -34,7 +34,7 @@ synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/$(TOP).v: $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl)
 	$(call run,SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/mmu_func.sdc SYNTH_OUT=$(BUILD)/synth $(SYNTH),0_synth)
-	@grep -h "FLOW-040" $(LOGS)/0_synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(LOGS)/0_synth.log
 
 # LAYOUT STAGES
 floorplan: $(BUILD)/1_floorplan.odb
@@ -58,7 +58,7 @@ $(BUILD)/4_chains.odb: $(BUILD)/3_scan.odb $(call stamp,chains,flow/scan_chains.
 $(BUILD)/5_place.odb: $(BUILD)/4_chains.odb $(call stamp,place,flow/place.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
 	$(call run,$(LAYOUT) flow/place.tcl,5_place)
 	@cat $(BUILD)/reports/5_place_summary.txt
-	@grep -h "GRT-9041" $(LOGS)/5_place.log
+	@grep -h "$(ROUTING_ESTIMATE_SUMMARY)" $(LOGS)/5_place.log
 
 $(BUILD)/5_place.def $(BUILD)/5_place.v: $(BUILD)/5_place.odb
 	@true
@@ -198,3 +198,4 @@ include scripts/checks.mk
 clean-flow:
 	rm -rf $(BUILD)
 include model/model.mk
+include eco/b1.mk
