@@ -3,8 +3,11 @@ Runs
 
 Each row is a flow run that decided something. Timing is setup and hold slack
 in the functional mode, worst over the corners; sign-off rows give sign-off's
-own figures on extracted wires, the others the flow's. DRC counts the markers
-of the kit's deck in the windows that sign-off checks (79 of 391).
+own figures on extracted wires, the others the flow's. DRC gives the markers
+of the kit's deck and, in parentheses, the windows of the die that the run's
+sign-off checked; sign-off draws a sample of windows, so the rest of the die
+was not checked in that run. An empty DRC cell means that the run did not
+check DRC.
 
 .. list-table::
    :header-rows: 1
@@ -61,7 +64,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +4.8
      - 0
-     - 380
+     - 380 (79 of 391 windows)
      - 6,935 um2, 54.1%
    * - `axi_ready_paths <axi_ready_paths.rst>`_
      - a90a81f
@@ -79,7 +82,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +4.1
      - 0
-     - 368
+     - 368 (79 of 391 windows)
      - 7,113 um2, 54.6%
    * - `signoff_3 <signoff_3.rst>`_
      - 718c675
@@ -88,7 +91,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +7.5
      - 0
-     - 328
+     - 328 (82 of 408 windows)
      - 7,757 um2, 54.6%
    * - `grid_1 <grid_1.rst>`_
      - 718c675
@@ -97,7 +100,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +6.8 (flow)
      - 0
-     - 0
+     - 0 (82 of 408 windows)
      - 54.7%
    * - `signoff_4 <signoff_4.rst>`_
      - 718c675
@@ -106,7 +109,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +6.0
      - 0
-     - 0
+     - 0 (82 of 408 windows)
      - 7,819 um2, 54.7%
    * - `signoff_5 <signoff_5.rst>`_
      - 6c98407
@@ -115,7 +118,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +8.2
      - 0
-     - 0
+     - 0 (82 of 408 windows)
      - 7,902 um2, 54.9%
    * - `signoff_6 <signoff_6.rst>`_
      - 6c98407
@@ -124,7 +127,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +8.2
      - 0
-     - 0
+     - 0 (82 of 408 windows)
      - 7,902 um2, 54.9%
    * - `signoff_7 <signoff_7.rst>`_
      - 6c98407
@@ -133,7 +136,7 @@ of the kit's deck in the windows that sign-off checks (79 of 391).
      - 0
      - +8.2
      - 0
-     - 0
+     - 0 (82 of 408 windows)
      - 7,902 um2, 54.9%
 
 Before the grid change, the layout with every port buffered, including the
