@@ -13,8 +13,9 @@ link_design mmu
 read_constraints
 stage_hook floorplan_start
 
-# CORE SIZE
-# Flops count at the area of their scan twins, which replace them after this stage.
+# STARTING UTILIZATION
+# Reported for the targets check, with flops at the area of their scan twins,
+# which replace them after this stage. The outline itself is fixed.
 set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -32,20 +33,17 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_goal [expr {($cell_area + $macro_area) / $core_utilization}]
 
-# Die width is die_aspect times its height, and the core keeps core_margin on every side.
+# CORE
 set row_height 0.27
 set site_width 0.054
-set margin_sum [expr {2 * $core_margin}]
-set a $die_aspect
-set b [expr {-$margin_sum * ($die_aspect + 1)}]
-set c [expr {$margin_sum * $margin_sum - $core_goal}]
-set die_height [expr {(-$b + sqrt($b * $b - 4 * $a * $c)) / (2 * $a)}]
-set core_height [expr {round(($die_height - $margin_sum) / $row_height) * $row_height}]
-set die_height [expr {$core_height + $margin_sum}]
-set core_width [expr {round(($die_aspect * $die_height - $margin_sum) / $site_width) * $site_width}]
-set die_width [expr {$core_width + $margin_sum}]
+set core_width [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
+set rows [expr {$core_height / $row_height}]
+set sites [expr {$core_width / $site_width}]
+if {abs($rows - round($rows)) > 1e-6 || abs($sites - round($sites)) > 1e-6} {
+  error [format "core %.3f x %.3f um is not a whole number of rows and sites" $core_width $core_height]
+}
 set core_left $core_margin
 set core_bottom $core_margin
 set core_right [expr {$core_margin + $core_width}]

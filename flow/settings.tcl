@@ -1,6 +1,9 @@
 # FLOORPLAN
-set core_utilization 0.52
-set die_aspect 1.4
+# The outline is fixed at RTL freeze: 1.4 to 1, sized for 52% starting
+# utilization of the frozen netlist after scan. The core keeps core_margin on
+# every side, a whole number of rows and sites.
+set die_width 232.47
+set die_height 166.05
 set core_margin 1.08
 set west_strip 40.0
 set macro_halo 1.08

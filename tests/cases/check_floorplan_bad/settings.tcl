@@ -1,6 +1,6 @@
 # FLOORPLAN
-set core_utilization 0.52
-set die_aspect 1.4
+set die_width 200.0
+set die_height 166.05
 set core_margin 1.08
 set west_strip 40.0
 set macro_halo 1.08
