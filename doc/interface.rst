@@ -478,19 +478,21 @@ In the B1 stepping a lookup that hits in more than one page size is not answered
 Double hits in B1
 ~~~~~~~~~~~~~~~~~
 
-A0 and B1 differ only in this rule. Two page sizes can hold one page only when software changed a page's size without the invalidation that it owes, so B1 does not trust either entry and asks the tables again.
+A0 and B1 differ only in this rule. Two page sizes hold one page when software changed a page's size without the invalidation that it owes, or when a 64 KB run of level-1 entries mixes leaves with and without S. B1 trusts neither entry and asks the tables again.
 
-A lookup with a legal access type whose probe hits in two or more of the four arrays is a double hit. A hit in the 1 GB array together with a smaller size counts, as do three or four sizes. The lookup is handled exactly like a miss from its probe on: it counts once in ``CNT_MISS``, leaves the pseudo-LRU bits as they were, is looked up again if a refill of its page came after its probe read the arrays, and otherwise waits for a walk of its 4 KB page or starts one. It is answered from that walk, with its own permission check, like any other miss. A double hit also sets ``STATUS.DOUBLE_HIT``, one or two cycles after its probe, whether or not the walk succeeds. The bit stays set until software writes 1 to it or a core reset clears it. A lookup with an illegal access type is answered with fault 7 as in A0 and never sets the bit.
+Any probe of a lookup with a legal access type, a second look after a refill included, that hits in two or more of the four arrays is a double hit. A hit in the 1 GB array together with a smaller size counts, as do three or four sizes and two ways of one array together with another size. From that probe on the lookup is handled exactly like a miss: it leaves the pseudo-LRU bits as they were, is looked up again if a refill whose translation maps its address was written after its probe read the arrays, and otherwise waits for a walk of its 4 KB page or starts one. It is answered from that walk, with its own permission check, like any other miss, or as a hit if its second look hits in one size. Like every lookup it counts once, in ``CNT_HIT`` or ``CNT_MISS`` by its first probe, so a double hit on its first probe counts as a miss. A lookup with an illegal access type is answered with fault 7 as in A0 and is never a double hit.
 
-A double hit that starts a walk marks it. The refill slot of a marked walk removes every entry of the page before it writes the translation:
+A double hit sets ``STATUS.DOUBLE_HIT`` whether or not its walk succeeds. For a lookup accepted in cycle c the bit is set at the end of a cycle from c+5 to c+7 (later for a second look), and a STATUS read whose address is taken after that reads it as 1. The bit stays set until software writes 1 to it or a core reset clears it. A write of 1 clears it in one ``clk`` cycle of the ``axi_clk`` cycle in which the write is carried out. A double hit whose setting falls in that ``axi_clk`` cycle may leave the bit set or clear; one whose setting comes earlier is cleared, and one whose setting comes later sets it again.
 
-- In each of the three SRAM arrays every way of the page's set is written. The pseudo-LRU victim of the translation's own size gets the translation and every other way is written invalid, so other pages that share those sets are dropped as well.
-- Every 1 GB entry that holds the page is cleared, except the entry that a 1 GB translation is written into.
-- The pseudo-LRU bits of the written set are updated as for any refill.
+A double hit that starts a walk marks it. The refill slot of a marked walk removes every entry that maps the double hit's 4 KB page, and more, before it writes the translation:
 
-A probe accepted after that slot therefore hits in exactly one size. A marked walk that faults, or that goes stale at an invalidation, writes nothing, like any other walk, so the entries stay and the next lookup of the page is a double hit again. A double hit that finds a walk of its page already under way waits for it and does not mark it. That walk's refill writes only its own size, and the next lookup of the page is a double hit that starts a marked walk of its own.
+- In each of the three SRAM arrays every way of the set that the page's address indexes is written. The pseudo-LRU victim of the translation's own size gets the translation, whether or not another way of that set held the page, and every other way is written invalid, so other pages that share those sets are dropped as well.
+- Every 1 GB entry that maps the page's address is cleared, except the entry that a 1 GB translation is written into.
+- Only the pseudo-LRU bits of the set, or of the 1 GB tree, that receives the translation are updated, as for any refill.
 
-No double hit loops. Every miss is answered by the walk that it started or waited for, never by a later probe. A double hit that is looked up again because of a refill is looked up once for that refill, and a walk takes far longer than the four cycles in which a refill causes a second look, so a page that is looked up without pause is answered from one walk after another while its entries are doubled, and from the arrays once a marked walk has succeeded.
+A probe of that 4 KB page accepted after that slot hits in one size, unless a later refill of the page writes another size. Other 4 KB pages of the same large page keep their own entries, so each of them may be a double hit once more and is cleaned up by its own marked walk. A marked walk that faults, or that goes stale at an invalidation, writes nothing, like any other walk, so the entries stay and the next lookup of the page is a double hit again. A double hit that finds a walk of its page already under way waits for it and does not mark it. That walk's refill writes only its own size, and the next lookup of the page may be a double hit that starts a marked walk of its own.
+
+No double hit loops. Every miss that reaches the walk unit is answered by the walk that it started or waited for. A lookup is looked up again only after a new refill of its page lands after its last read, and such refills come from distinct walks, so the number of second looks is bounded. A page that is looked up without pause is answered from one walk after another while its entries are doubled, and from the arrays once a marked walk has succeeded.
 
 Misses and walks
 ~~~~~~~~~~~~~~~~
@@ -543,7 +545,7 @@ Requests that meet
    * - Both L1 ports ask for one page
      - Both are accepted in different cycles and answered independently. If both miss, the later one waits on the first one's walk and gets the same translation.
    * - A refill and a probe of its page
-     - The refill is written in its slot's first stage, so a probe accepted in the cycle after the refill's slot sees it. A probe that read earlier and missed is looked up again and hits.
+     - The refill is written in its slot's first stage, so a probe accepted in the cycle after the refill's slot sees it. A probe that read earlier and missed is looked up again and hits, unless in B1 a marked refill of another page in the same sets removed the entry first.
    * - Two walks of one page
      - The second miss of one 4 KB page waits for the first one's walk, unless that walk went stale at an invalidation before the second miss reached the walk unit; the second miss then walks again, and only its walk writes. Two 4 KB pages of one large page may be walked together, and both refills are written.
    * - Invalidation against lookups
@@ -559,20 +561,20 @@ Requests that meet
    * - A core reset against an AXI4-Lite transfer already taken
      - The transfer gets exactly one response. The registers hold their reset values after the reset either way.
    * - B1: a double hit and a refill of its page
-     - A refill written before the double hit's probe read the arrays is what the probe sees. A refill written after it makes the double hit look up again; if that look finds one size it is a hit, and if it finds two it is a double hit again, with ``STATUS.DOUBLE_HIT`` set once more.
+     - A refill written before the double hit's probe read the arrays is what the probe sees. A refill whose translation maps the lookup's address and that is written after the probe makes the double hit look up again; if that look finds one size it is a hit, and if it finds two it is a double hit again, with ``STATUS.DOUBLE_HIT`` set once more. A second look between the slots of a context invalidation or an invalidate-all may see any mix of cleared and uncleared sets.
    * - B1: a double hit and an invalidation
      - A double hit accepted in or before the invalidation's cycle is ordered before it. Its walk, if the invalidation finds it in flight, goes stale, answers with ``rsp_use_once`` set and removes nothing. An address invalidation of the page removes both entries, as in A0.
    * - B1: a double hit and a core reset
-     - The reset drops the miss without a response, the sweep removes every entry, and ``STATUS.DOUBLE_HIT`` returns to 0. An AXI4-Lite reset alone keeps the bit.
+     - The reset drops the miss without a response, the sweep removes every entry, and ``STATUS.DOUBLE_HIT`` returns to 0. An AXI4-Lite reset alone does not change the bit, except that a write of 1 whose address and data were both taken before the AXI reset takes effect may or may not be carried out, and gets no response.
    * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit
-     - A double hit whose bit setting falls in the cycle of the write leaves the bit set. One that falls earlier is cleared by the write.
+     - A double hit whose setting falls in the ``axi_clk`` cycle in which the write is carried out may leave the bit set or clear. One whose setting falls earlier is cleared by the write, and one whose setting falls later sets the bit again.
    * - A register write and a lookup
      - A write of ``CTX_BASE`` or ``HOST_ROOT`` takes effect for walks started after the write response; walks in flight keep the value they started with.
 
 Registers
 ---------
 
-Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the core domain. A read of an address not listed returns 0 with SLVERR; a write to it has no effect and returns SLVERR. Writes to read-only registers have no effect and return OKAY. ``axi_wstrb`` selects the bytes that a write changes. Counters count events of the core domain, wrap at 2\ :sup:`32` and keep counting through AXI4-Lite reset. Every accepted L1 request counts once in ``CNT_LOOKUP`` and, unless its access type is illegal, once in either ``CNT_HIT`` or ``CNT_MISS``, by the outcome of the probe that answers it or sends it to a walker. A probe that is looked up again after a refill counts only once. Counters and status bits follow their events by one or two cycles.
+Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the core domain. A read of an address not listed returns 0 with SLVERR; a write to it has no effect and returns SLVERR. Writes to read-only registers have no effect and return OKAY. ``axi_wstrb`` selects the bytes that a write changes. Counters count events of the core domain, wrap at 2\ :sup:`32` and keep counting through AXI4-Lite reset. Every accepted L1 request counts once in ``CNT_LOOKUP`` and, unless its access type is illegal, once in either ``CNT_HIT`` or ``CNT_MISS``, by the outcome of its first probe. A lookup that is looked up again after a refill is not counted again. Counters and status bits follow their events by one or two cycles.
 
 .. list-table::
    :header-rows: 1
