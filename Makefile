@@ -76,7 +76,7 @@ final: $(BUILD)/9_final.odb
 gds: $(BUILD)/9_final.gds
 
 # The clock pins' arrival and slew are then read one corner at a time.
-$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/clock_report.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
+$(BUILD)/6_cts.odb: $(BUILD)/5_place.odb $(call stamp,cts,flow/cts.tcl flow/scan_order.tcl flow/clock_report.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
 	$(call run,$(LATE) flow/cts.tcl,6_cts)
 	@cat $(BUILD)/reports/6_cts_summary.txt
 	@for corner in $(CORNERS); do \

@@ -130,6 +130,8 @@ foreach net [$block getNets] {
 }
 puts "$trunks trunk nets take the double-spacing rule"
 
+source flow/scan_order.tcl
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the mean arrival at the port registers.
 set ::clock_tree_built 1
@@ -140,10 +142,9 @@ set repair_from [list [sta::worst_slack -max] [sta::worst_slack -min]]
 
 # SETUP AND HOLD REPAIR
 # Setup is repaired at the slow corner and hold at the fast one, with the
-# other corner in view. The hold margin covers the few ps that flat timing at
-# the top finds worse than the block alone.
+# other corners in view.
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 stage_hook cts_end

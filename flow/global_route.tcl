@@ -21,7 +21,7 @@ set repair_from [list [sta::worst_slack -max] [sta::total_negative_slack -max] [
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

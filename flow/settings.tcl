@@ -33,6 +33,13 @@ set mesh_offset 1.6
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# REPAIR
+# Hold is repaired at the fast corner up to hold_margin and no further. The
+# margin covers what sign-off's extraction and flat timing at the top find
+# worse than the flow.
+set hold_margin 5
+set hold_repair_options {}
+
 # TAPS
 set tap_distance 25
 

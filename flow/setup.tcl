@@ -76,3 +76,5 @@ proc remove_idle_ties {} {
 proc save_stage {name} {
   write_db $::build/$name.odb
 }
+
+stage_hook settings
