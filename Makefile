@@ -134,11 +134,11 @@ $(VIEWS)/$(TOP).lef: $(BUILD)/9_final.gds $(BUILD)/9_final.odb $(call stamp,view
 # Committed in doc/ for the README; make pictures draws them again.
 pictures: doc/layout.png doc/placement.png
 
+doc/layout.png: $(BUILD)/9_final.def flow/summary_picture.py
+	$(call run,klayout -zz -r flow/summary_picture.py -rd in_def=$< -rd out_png=$@,picture_layout)
+
 picture = QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=/tmp/runtime-$$(id -u) PICTURE_DEF=$(1) PICTURE_PNG=$(2) \
   openroad -no_init -exit flow/picture.tcl
-
-doc/layout.png: $(BUILD)/9_final.def flow/picture.tcl
-	$(call run,$(call picture,$<,$@),picture_layout)
 
 doc/placement.png: $(BUILD)/5_place.def flow/picture.tcl
 	$(call run,$(call picture,$<,$@),picture_placement)
