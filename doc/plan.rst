@@ -3,7 +3,7 @@ Design plan
 
 The ``mmu`` block is the second-level address translation unit of one server core, and each of the chip's 64 cores carries one. The instruction and data L1 TLBs send it their misses. It probes three SRAM arrays and a small array in flops in a five-stage pipeline, answers hits five cycles after acceptance, and hands what misses to a pool of table walkers that read translation tables from the L2. The hypervisor and the operating system reach it through broadcast invalidations and through AXI4-Lite registers. The block also carries one register stage of the core's 552-bit L2-to-L1 fill bus, which crosses it from north to south and has nothing to do with translation.
 
-We build it flat, as one level named ``mmu``, on ASAP7 at 800 MHz. It holds about 50,000 placed cells and twelve SRAM macros. ``WALKERS`` is 6, the largest accepted value, which gave 41,973 cells at placement (runs/walkers.rst) and 49,379 in the routed layout, with its clock trees, port buffers and hold buffers (runs/signoff_3.rst). What is seen at the ports and registers is specified in doc/interface.rst, and this plan does not repeat it. The B1 stepping is an ECO on the routed A0 database and is covered at the end.
+We build it flat, as one level named ``mmu``, on ASAP7 at 800 MHz. It holds about 45,000 placed cells and twelve SRAM macros. ``WALKERS`` is 6, the largest accepted value, which gave 41,973 cells at placement (runs/walkers.rst) and 45,446 in the routed layout, with its clock trees, port buffers and hold buffers (runs/hold_repair.rst). The first plan said about 50,000; the routed layouts reached 50,167 only while the hold repair padded ends that met their margin, and with that fixed the size is corrected here rather than padded. What is seen at the ports and registers is specified in doc/interface.rst, and this plan does not repeat it. The B1 stepping is an ECO on the routed A0 database and is covered at the end.
 
 Units
 -----
@@ -226,7 +226,7 @@ The block has two modes, each with its own constraints:
 - ``func``: ``scan_en`` is held at 0, ``clk`` runs at 1.25 ns and ``axi_clk`` at 2.5 ns.
 - ``shift``: ``scan_en`` is held at 1 and the tester runs both clocks at 10 ns in phase. Every port has 30% of the period (3 ns) outside.
 
-Scan flops (``SDFH``) replace the plain flops after the floorplan, and eight chains from ``scan_in[i]`` to ``scan_out[i]`` are stitched by location after global placement. We expected about 8,000 flops; six walkers gave 10,690 registers, so a chain holds about 1,340 and the 5% limit allows about 65 flops between the longest and the shortest chain. We stitch them to within a few flops, so the two flops that B1 adds cannot break the limit. The first synthesis sets the real count.
+Scan flops (``SDFH``) replace the plain flops after the floorplan, and eight chains from ``scan_in[i]`` to ``scan_out[i]`` are stitched by location after global placement. Once the clock tree is built, each chain is put in a new order that visits the flops of one clock net together, so that few shift paths cross between leaves and need hold delay (runs/hold_repair.rst). We expected about 8,000 flops; six walkers gave 10,690 registers, so a chain holds about 1,340 and the 5% limit allows about 65 flops between the longest and the shortest chain. We stitch them to within a few flops, so the few flops that B1 adds cannot break the limit. The first synthesis sets the real count.
 
 - A chain that passes from the ``clk`` tree to the ``axi_clk`` tree, or back, gets a lockup latch at the crossing. The ``axi_clk`` flops (about 150, in the upper third of the west strip) are kept together at the end of one chain, so that chain crosses once.
 - ``scan_en`` is the test enable of every clock gate, so every gate is open during shift and every chain shifts on every edge.
@@ -551,7 +551,7 @@ All times are in ps, and each "left" is the period less the uncertainty, the out
 
 The tightest logic is at the walk port (424 ps out, 476 ps in). Walk requests should leave from flops with no logic after them, and the 512-bit response should land in a register before any walker looks at it. The c+2 stage has the most room after its compare, which helps if the way select grows.
 
-Hold is checked at FF with 10 ps of uncertainty. The macro inputs need 55 ps of hold after the derate, and most of them are driven straight from flops, so we expect hold buffers on most of the 1,396 macro inputs (8 x 138 and 4 x 73, counting address, enables and used or tied data). If the timing repair after the clock tree adds more than about 1,000 cells for them, the tree builder gets the macro clock pins about 40 ps early instead, which the c+2 budget gains and the c+1 budget can lose. That choice must be made in the clock-tree run, because the tree is frozen for the ECO.
+Hold is checked at FF with 10 ps of uncertainty. The macro inputs need 55 ps of hold after the derate, and most of them are driven straight from flops, so we expect hold buffers on most of the 1,396 macro inputs (8 x 138 and 4 x 73, counting address, enables and used or tied data). If the timing repair after the clock tree adds more than about 1,000 cells for them, the tree builder gets the macro clock pins about 40 ps early instead, which the c+2 budget gains and the c+1 budget can lose. That choice must be made in the clock-tree run, because the tree is frozen for the ECO. The routed layout needed hold delay on only 29 macro inputs, so the macro clocks stay on the tree's own arrival (runs/hold_repair.rst). Most of the remaining hold cells are one delay cell on each input port that reaches a flop, because inputs have a minimum delay of 0 against the mean clock arrival.
 
 Power grid
 ----------
@@ -700,7 +700,7 @@ Targets
      - one lookup per cycle
      - bench figure ``bench_lookups_per_cycle``
    * - Size
-     - about 50,000 placed cells and 12 macros (49,379 routed at six walkers, runs/signoff_3.rst)
+     - about 45,000 placed cells and 12 macros (45,446 routed at six walkers, runs/hold_repair.rst; first planned at 50,000)
      - own size check
    * - B1 ECO
      - at most 150 cells added and 400 moved, macros, pins, grid and clock tree frozen
