@@ -72,7 +72,7 @@
       "+test=core_reset,core_reset_axi",
       "+test=axi_reset",
       "+test=inv_race,queued_walk_inv,use_once,stale_after_handshake,walk_cache_write_race",
-      "+test=nested_caches,splintered_pages",
+      "+test=nested_caches,splintered_pages,host_cache_write_race",
       "+test=hashed",
       "+test=faults,shared_walk_access",
       "+test=walk_stress",
