@@ -138,6 +138,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,902 um2, 54.9%
+   * - `hold_repair <hold_repair.rst>`_
+     - 6c98407
+     - GDS, then sign-off's slack, electrical, clocks, power and placement groups
+     - +100.6
+     - 0
+     - +3.6
+     - 0
+     -
+     - 7,639 um2, 54.3%
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
