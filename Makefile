@@ -199,3 +199,4 @@ clean-flow:
 	rm -rf $(BUILD)
 include model/model.mk
 include eco/b1.mk
+include eco/eco.mk
