@@ -311,7 +311,58 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare        (compare2),
      .tag            (slot2.request.vpn[39:18]),
      .ctx        (slot2.request.ctx),
-@@ -503,6 +539,7 @@
+@@ -459,10 +495,25 @@
+   logic       hit_1g;
+   logic [3:0] entry_1g;
+   page_t      select_1g;
++  logic       several_sizes3;
++  logic       several_sizes;
++
++  // DOUBLE HIT
++  // A page held in two sizes is trusted in neither. Its lookup reaches c+4
++  // with every size's hit dropped, so it is handled as a miss from there on,
++  // and the flag goes along for the status bit and the walk's mark.
++  assign several_sizes3 = (|match_4k && (|match_64k || |match_2m || giga_hit2))
++                       || (|match_64k && (|match_2m || giga_hit2))
++                       || (|match_2m && giga_hit2);
++
++  always_ff @(posedge clk) begin
++    several_sizes <= several_sizes3;
++  end
+ 
+   mmu_way_select #(.WAYS(4), .WAY_BITS(2)) u_select4k (
+     .clk      (clk),
+     .way_hit  (match_4k),
++    .drop     (several_sizes3),
+     .way_page (page_4k),
+     .hit      (hit_4k),
+     .way      (way_4k),
+@@ -472,6 +523,7 @@
+   mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select64k (
+     .clk      (clk),
+     .way_hit  (match_64k),
++    .drop     (several_sizes3),
+     .way_page (page_64k),
+     .hit      (hit_64k),
+     .way      (way_64k),
+@@ -481,6 +533,7 @@
+   mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select2m (
+     .clk      (clk),
+     .way_hit  (match_2m),
++    .drop     (several_sizes3),
+     .way_page (page_2m),
+     .hit      (hit_2m),
+     .way      (way_2m),
+@@ -489,7 +542,7 @@
+ 
+   // The 1 GB array selects in c+2, so its result waits here one cycle.
+   always_ff @(posedge clk) begin
+-    hit_1g <= giga_hit2;
++    hit_1g <= giga_hit2 && !several_sizes3;
+   end
+ 
+   always_ff @(posedge clk) begin
+@@ -503,6 +556,7 @@
  
    logic         lookup_hit;
    logic         lookup_miss;
@@ -319,7 +370,14 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    logic [1:0]   hit_size;
    logic         respond;
    translation_t answer;
-@@ -522,6 +559,7 @@
+@@ -516,12 +570,14 @@
+     .page_2m     (select_2m),
+     .hit_1g      (hit_1g),
+     .page_1g     (select_1g),
++    .several_sizes (several_sizes),
+     .lookup      (kind4.lookup),
+     .done        (kind4.done),
+     .done_result (result4),
      .access      (slot4.request.access),
      .lookup_hit  (lookup_hit),
      .lookup_miss (lookup_miss),
@@ -327,7 +385,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .hit_size    (hit_size),
      .respond     (respond),
      .answer      (answer)
-@@ -735,6 +773,7 @@
+@@ -735,6 +791,7 @@
        ev_hit    <= 1'b0;
        ev_miss   <= 1'b0;
        ev_fault  <= 1'b0;
@@ -335,7 +393,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      end
      else begin
        ev_lookup <= accept_i || accept_d;
-@@ -742,7 +781,13 @@
+@@ -742,7 +799,13 @@
        ev_hit    <= lookup_hit && !kind4.replay;
        ev_miss   <= lookup_miss && !kind4.replay;
        ev_fault  <= respond && answer.fault;
@@ -352,7 +410,15 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
 diff -ruN a/rtl/mmu_merge.sv b/rtl/mmu_merge.sv
 --- a/rtl/mmu_merge.sv
 +++ b/rtl/mmu_merge.sv
-@@ -21,12 +21,15 @@
+@@ -11,6 +11,7 @@
+   input  page_t        page_2m,
+   input  logic         hit_1g,
+   input  page_t        page_1g,
++  input  logic         several_sizes,  // the lookup hit in two or more sizes, which c+3 masked
+ 
+   // SLOT
+   input  logic         lookup,
+@@ -21,6 +22,7 @@
    // OUTCOME
    output logic         lookup_hit,     // lookup with a legal access that hit
    output logic         lookup_miss,    // lookup with a legal access that missed
@@ -360,43 +426,11 @@ diff -ruN a/rtl/mmu_merge.sv b/rtl/mmu_merge.sv
    output logic [1:0]   hit_size,
    output logic         respond,
    output translation_t answer
- );
- 
-   logic         any_hit;
-+  logic         several_hits;
-+  logic         single_hit;
-   page_t        hit_page;
-   logic         illegal;
-   translation_t source;
-@@ -34,7 +37,6 @@
-   logic         allowed;
- 
-   // SIZE PRIORITY
--  // The larger page wins when two sizes hit.
-   always_comb begin
-     hit_size = SIZE_4K;
-     hit_page = page_4k;
-@@ -54,11 +56,20 @@
- 
-   assign any_hit = hit_4k || hit_64k || hit_2m || hit_1g;
- 
-+  // DOUBLE HIT
-+  // A page held in two sizes is trusted in neither, so the lookup is
-+  // answered as a miss and walked again.
-+  assign several_hits = (hit_4k && (hit_64k || hit_2m || hit_1g))
-+                     || (hit_64k && (hit_2m || hit_1g))
-+                     || (hit_2m && hit_1g);
-+  assign single_hit   = any_hit && !several_hits;
-+
-   // LOOKUP OUTCOME
-   assign illegal     = access[1:0] == 2'd3;
--  assign lookup_hit  = lookup && !illegal && any_hit;
--  assign lookup_miss = lookup && !illegal && !any_hit;
--  assign respond     = done || (lookup && (illegal || any_hit));
-+  assign lookup_hit  = lookup && !illegal && single_hit;
-+  assign lookup_miss = lookup && !illegal && !single_hit;
-+  assign double_hit  = lookup && !illegal && several_hits;
-+  assign respond     = done || (lookup && (illegal || single_hit));
+@@ -59,6 +61,7 @@
+   assign lookup_hit  = lookup && !illegal && any_hit;
+   assign lookup_miss = lookup && !illegal && !any_hit;
+   assign respond     = done || (lookup && (illegal || any_hit));
++  assign double_hit  = lookup && !illegal && several_sizes;
  
    // SOURCE OF THE ANSWER
    always_comb begin
@@ -564,3 +598,23 @@ diff -ruN a/rtl/mmu_walk_unit.sv b/rtl/mmu_walk_unit.sv
      .inv_accept     (inv_accept),
      .walker_busy    (busy),
      .start          (start),
+diff -ruN a/rtl/mmu_way_select.sv b/rtl/mmu_way_select.sv
+--- a/rtl/mmu_way_select.sv
++++ b/rtl/mmu_way_select.sv
+@@ -7,6 +7,7 @@
+ ) (
+   input  logic                clk,
+   input  logic [WAYS-1:0]     way_hit,
++  input  logic                drop,       // the lookup hit another size too
+   input  page_t [WAYS-1:0]    way_page,
+   output logic                hit,
+   output logic [WAY_BITS-1:0] way,
+@@ -36,7 +37,7 @@
+ 
+   // C+3 REGISTER
+   always_ff @(posedge clk) begin
+-    hit <= any_hit;
++    hit <= any_hit && !drop;
+   end
+ 
+   always_ff @(posedge clk) begin
