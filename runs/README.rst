@@ -147,10 +147,20 @@ check DRC.
      - 0
      -
      - 7,639 um2, 54.3%
+   * - `signoff_8 <signoff_8.rst>`_
+     - 6c98407
+     - whole sign-off from a clean clone of 81d24ce, PASS
+     - +100.6
+     - 0
+     - +3.6
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,639 um2, 54.3%
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
 the flow's extraction, 48,404 cells, 54.6% utilization, no router
-violations. The head of the flow is now the layout of RTL 6c98407, signed off in
-``signoff_6`` and again, with the final bench, in ``signoff_7``; the pictures
-in ``doc/`` show it.
+violations. The head of the flow is now the layout of RTL 6c98407 with the
+fixed outline, the chain order by clock net and the hold repair of
+``hold_repair``, signed off in ``signoff_8``; the pictures in ``doc/`` show
+it.

@@ -2,16 +2,16 @@ name,figure,value
 mmu,bench_cycles,24853
 mmu,bench_hit_latency_cycles,5
 mmu,bench_lookups_per_cycle,1
-mmu,cell_area_um2,7901.92
+mmu,cell_area_um2,7639.31
 mmu,core_area_um2,37745.5
 mmu,die_area_um2,38601.6
 mmu,excepted_endpoints,8
 mmu,exceptions,6
-mmu,hold_slack_ns,0.008196
+mmu,hold_slack_ns,0.003596
 mmu,max_delays_ns,3.75
 mmu,period_ns,1.25
-mmu,power_mw,67.4481
-mmu,setup_slack_ns,0.119389
+mmu,power_mw,67.365
+mmu,setup_slack_ns,0.100603
 mmu,synth_cells,40242
 mmu,timed_endpoints,47442
-mmu,wire_length_um,505504
+mmu,wire_length_um,523819
