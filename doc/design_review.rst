@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix.
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's.
 
 .. list-table::
    :header-rows: 1
@@ -133,3 +133,81 @@ The plan was reviewed against the statement of work before any design work, by w
      - Already handled for the response: the AXI side carries out and answers every transfer by itself. The new case showed that the readies stayed open up to a ``clk`` cycle after the registers had entered reset; the registers now take the reset a cycle after the AXI side (RTL 6c98407). The specification says what a transfer taken before the reset sees.
      - ``+test=core_reset_axi`` (``rst_n`` falling at each offset around write and read handshakes)
      - every transfer answered on 0b01d84; a read taken four cycles after the reset was sampled returned the reset value there and on 2fe6ddf; passes on 6c98407
+   * - 21
+     - A double hit that is only sent to a walker leaves both entries valid, so every later lookup of the page walks again, and the statement of work's estimate of two flops leaves no room to remove them; a mark that travels with the miss needs more state and touches the miss queue, the arrays' write enables and the 1 GB array.
+     - serious
+     - The removal is kept, since without it a doubled page is walked on every lookup until software acts. The walk that a double hit starts is marked, and its refill removes the page from all sizes. The mark lives in bit 0 of the leader's link field, which a leader never uses, so the patch adds five flops and no flop per queue entry. The ECO's 150-cell limit is held by the ``mmu-b1`` goals.
+     - ``+test=b1_double_hit`` (the next lookup of the page hits in one size), and the ECO's cell count
+     - passes on the B1 RTL; fails on A0's
+   * - 22
+     - A double hit that is looked up again after a refill and then hits was counted as a miss in one section and as a hit in another, and its pseudo-LRU update was unstated.
+     - minor
+     - Every lookup counts once, by its first probe, so a double hit on its first probe counts as a miss; a second look that hits updates the pseudo-LRU bits as any hit does.
+     - ``+test=b1_double_hit``, ``+test=b1_walks`` (counters read after each case)
+     - pass on the B1 RTL
+   * - 23
+     - The cycle in which the status bit is set, and the cycle in which a clearing write acts, could not be checked at the ports.
+     - minor
+     - The bit is set at the end of a cycle from c+5 to c+7 of a lookup accepted in cycle c, and a write of 1 clears it within the ``axi_clk`` cycle in which the write is carried out; a setting in that cycle may leave the bit either way.
+     - ``+test=b1_status`` (a clearing write swept across a double hit)
+     - passes on the B1 RTL; the exact winning cycle is not pinned down, because the specification leaves it free
+   * - 24
+     - An AXI4-Lite reset alone while a write of 1 to the status bit is in flight left the bit undetermined, against a row that said the AXI reset keeps the bit.
+     - minor
+     - Such a write may or may not be carried out and gets no response; otherwise the AXI reset does not change the bit.
+     - ``+test=b1_resets`` (an AXI reset alone in the middle of a marked walk)
+     - passes on the B1 RTL; the write in flight at the AXI reset has no directed case
+   * - 25
+     - A 64 KB run of level-1 entries that mixes leaves with and without S gives double hits with no software error, and alternating lookups walk every time.
+     - minor
+     - The specification names it as the second cause of a double hit; the block walks and sets the bit each time.
+     - ``+test=b1_double_hit`` (a 64 KB run that holds one 4 KB leaf)
+     - passes on the B1 RTL
+   * - 26
+     - The removal clears only the double hit's own sets, so other 4 KB pages of the same large page stay doubled, and a walk of the page in flight can double it again.
+     - minor
+     - The specification says the removal covers the double hit's 4 KB page and its sets, that each other page of a large page may be a double hit once more and is cleaned up by its own marked walk, and that a later refill of another size may double the page again.
+     - ``+test=b1_double_hit`` (pages that share the emptied sets)
+     - passes on the B1 RTL
+   * - 27
+     - The marked refill's way (holding way or pseudo-LRU victim) and which pseudo-LRU bits it updates were not given.
+     - minor
+     - A marked refill writes the pseudo-LRU victim of its size, and only the bits of the set or 1 GB tree that receives the translation change.
+     - ``+test=b1_walks`` (faulting marked walks leave the bits alone)
+     - passes on the B1 RTL; the bits of the sets that do not receive the translation have no directed case
+   * - 28
+     - Two rows of A0's table (a probe that read earlier is looked up again and hits; every miss is answered by its walk) were no longer true in B1.
+     - minor
+     - Both rows now say what B1 changes.
+     - ``+test=b1_walks`` (a second lookup swept from 12 cycles before to 6 after the marked refill)
+     - passes on the B1 RTL
+   * - 29
+     - Which refills count as a refill of the lookup's page, whether a second look that finds two sizes is a double hit, and what a second look sees during a sweep were not defined.
+     - minor
+     - A refill of its page is one whose translation maps the lookup's address; any probe, second looks included, that hits two sizes is a double hit; a second look between the slots of a context or all invalidation may see any mix of cleared and uncleared sets.
+     - ``+test=b1_walks``
+     - passes on the B1 RTL; a second look that finds two sizes again has no directed case
+   * - 30
+     - Held: a double hit meeting a refill of its own page or of another page in its sets, before and after its probe.
+     - held
+     - None needed.
+     - ``+test=b1_walks``, ``+test=array_rules``
+     - pass on the B1 RTL
+   * - 31
+     - Held: address, context and all invalidations before, during and after a marked walk, and a queue overflow; the marked walk goes stale, answers with ``rsp_use_once`` set and removes nothing.
+     - held
+     - None needed.
+     - ``+test=b1_walks`` (a stale marked walk, an address invalidation of a doubled page)
+     - pass on the B1 RTL
+   * - 32
+     - Held: a core reset alone and an AXI reset alone during a marked walk, with an access in the first cycle after each reset ends.
+     - held
+     - None needed.
+     - ``+test=b1_resets``
+     - passes on the B1 RTL; fails on A0's
+   * - 33
+     - Held: a sustained stream of lookups of doubled pages from both ports is answered without a loop, and a double hit that waits on an ordinary walk is answered from it and leaves the page doubled for the next lookup.
+     - held
+     - None needed.
+     - ``+test=b1_stream`` (every lookup answered within 2,000 cycles; the longest took 134), ``+test=b1_walks``
+     - pass on the B1 RTL; fail on A0's
