@@ -10,7 +10,8 @@ export FLOW_BUILD = $(BUILD)
 export FLOW_HOOKS = $(LAYOUT_HOOKS)
 
 SDC = $(wildcard constraints/*.sdc)
-FLOW_SETUP = flow/setup.tcl flow/settings.tcl $(SDC) $(wildcard $(LAYOUT_HOOKS)/*.tcl)
+# The ECO stage's own hooks are not inputs of the A0 stages.
+FLOW_SETUP = flow/setup.tcl flow/settings.tcl $(SDC) $(filter-out $(LAYOUT_HOOKS)/eco_%,$(wildcard $(LAYOUT_HOOKS)/*.tcl))
 STAGE_CHECKS = flow/check_placed.tcl flow/check_macros.tcl
 
 # CONTENT STAMPS
