@@ -173,14 +173,24 @@ check-power-sources-bad:
 	$(call expect_fail,scripts/power_sources --check tests/cases/power_sources_bad/mmu.toml tests/cases/power_sources_bad/layout.def,power_sources_bad,'do not match','^VDD: ')
 
 # SIGN-OFF
-# The whole run on the final layout, then every project check on it, each
-# run even when an earlier one fails. The checks take the layout as it is, so
-# a source edited during the run rebuilds nothing under them.
+# Both steppings: A0 from the sources, and B1 as the ECO on A0's routed
+# layout, whose stage and run go beside A0's run. Each level's whole run is
+# followed by every project check on it, each run even when an earlier one
+# fails. The checks take the layout as it is, so a source edited during the
+# run rebuilds nothing under them.
 SIGNOFF_JOBS ?= $(THREADS)
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
 SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 
-signoff: $(BUILD)/9_final.gds $(BUILD)/9_final.v views
+.PHONY: signoff-a0
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-a0 signoff-b1 || status=1; \
+	$(MAKE) --no-print-directory b1-views || status=1; \
+	exit $$status
+
+signoff-a0: $(BUILD)/9_final.gds $(BUILD)/9_final.v views
 	@status=0; \
 	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
@@ -201,3 +211,19 @@ clean-flow:
 include model/model.mk
 include eco/b1.mk
 include eco/eco.mk
+
+# B1 HAND-OFF VIEWS
+# As make views builds them for A0, from the B1 layout.
+B1_VIEWS = $(B1)/views
+
+b1-views: $(B1_VIEWS)/$(TOP).lef
+
+$(B1_VIEWS)/$(TOP).lef: $(B1)/9_final.gds $(B1)/9_final.odb $(call stamp,b1_views,flow/views.tcl $(FLOW_SETUP))
+	@for corner in $(CORNERS); do \
+	  $(call run,FLOW_BUILD=$(B1) FLOW_CORNERS=$$corner $(LAYOUT) flow/views.tcl,b1_views_$$corner); \
+	done
+	cp $(B1)/9_final.gds $(B1_VIEWS)/$(TOP).gds
+	cp $(B1)/9_final.v $(B1_VIEWS)/$(TOP).v
+	cp $(B1)/9_final.spef $(B1_VIEWS)/$(TOP).spef
+	cp $(SDC) $(B1_VIEWS)/
+	@ls $(B1_VIEWS)
