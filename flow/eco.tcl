@@ -172,13 +172,47 @@ foreach name [dict keys $changed_nets] {
 }
 puts "patch: [llength $new_insts] cells added, [llength $removed] removed, [dict size $changed_nets] nets changed"
 
+# CLOCK LEAVES
+# A leaf is a clock net that reaches register pins. Its root, a clock port
+# or a clock gate, is found through the tree's buffers and inverters.
+proc clock_root {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
+    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+    if {[llength $inputs] != 1} { return "" }
+    set net [[lindex $inputs 0] getNet]
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+set leaves {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set sinks [lmap pin [$net getITerms] {
+    if {[[$pin getMTerm] getName] ne "CLK" || [string match ICG* [[[$pin getInst] getMaster] getName]]} continue
+    $pin getInst
+  }]
+  if {[llength $sinks]} {
+    dict lappend leaves [clock_root $net] [list $net $sinks]
+  }
+}
 # PLACEMENT OF THE NEW CELLS
 # A new cell starts at the mean place of the placed cells that it connects
 # to, new cells that connect only to new cells after those, and is then
-# legalized with every other cell locked where it stands.
+# legalized with every other cell locked where it stands. A new register
+# starts beside the register pin of its clock leaf that lies nearest to that
+# mean place instead, so that its clock arrives with its neighbours' and the
+# shift path from its scan neighbour keeps its hold margin.
 proc center {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+set flop_sources {}
+foreach entry $new_flops {
+  lassign $entry name kind source
+  dict set flop_sources [[find_inst $name] getName] $source
 }
 set placed {}
 foreach round {1 2 3 4} {
@@ -201,6 +235,19 @@ foreach round {1 2 3 4} {
     if {![llength $xs]} continue
     set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
     set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+    if {[dict exists $flop_sources [$inst getName]]} {
+      set source [dict get $flop_sources [$inst getName]]
+      if {![dict exists $leaves $source]} { error "no clock leaf under $source for [$inst getName]" }
+      set best ""
+      foreach leaf [dict get $leaves $source] {
+        foreach sink [lindex $leaf 1] {
+          lassign [center $sink] sx sy
+          set gap [expr {abs($sx - $x) + abs($sy - $y)}]
+          if {$best eq "" || $gap < [lindex $best 0]} { set best [list $gap $sx $sy] }
+        }
+      }
+      lassign $best gap x y
+    }
     $inst setLocation $x $y
     $inst setPlacementStatus PLACED
     dict set placed [$inst getName] 1
@@ -226,33 +273,7 @@ foreach inst $new_insts {
 }
 
 # CLOCKS OF THE NEW REGISTERS
-# Each new register joins the nearest leaf of the tree under its clock port
-# or clock gate. A leaf is a clock net that reaches register pins; its root
-# is found through the tree's buffers and inverters.
-proc clock_root {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
-    set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
-    if {[llength $inputs] != 1} { return "" }
-    set net [[lindex $inputs 0] getNet]
-  }
-  [lindex [$net getBTerms] 0] getName
-}
-set leaves {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} continue
-  set sinks [lmap pin [$net getITerms] {
-    if {[[$pin getMTerm] getName] ne "CLK" || [string match ICG* [[[$pin getInst] getMaster] getName]]} continue
-    if {[lsearch -exact $new_insts [$pin getInst]] >= 0} continue
-    $pin getInst
-  }]
-  if {[llength $sinks]} {
-    dict lappend leaves [clock_root $net] [list $net $sinks]
-  }
-}
+# Each new register joins the nearest leaf under its clock port or gate.
 proc clock_port_of {net} {
   set root [clock_root $net]
   while {$root ne "" && [$::block findBTerm $root] eq "NULL"} {
@@ -394,10 +415,12 @@ set routed [list [corner_slack slow max] [corner_slack fast min]]
 puts "after routing: setup [lindex $routed 0] ps at slow, hold [lindex $routed 1] ps at fast"
 
 # REPAIR OF THE CHANGED NETS
-# A setup or hold miss is repaired on the changed nets and the new cells
-# alone: every other net and cell is held as it is while the repair runs.
+# A setup miss, or hold under the flow's margin, is repaired on the changed
+# nets and the new cells alone: every other net and cell is held as it is
+# while the repair runs.
 set repaired {}
-if {[lindex $routed 0] < 0 || [lindex $routed 1] < 0} {
+set hold_margin 5
+if {[lindex $routed 0] < 0 || [lindex $routed 1] < $hold_margin} {
   global_route -start_incremental
   set held {}
   foreach net [$block getNets] {
@@ -413,7 +436,7 @@ if {[lindex $routed 0] < 0 || [lindex $routed 1] < 0} {
   set known {}
   foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
   if {[lindex $routed 0] < 0} { repair_timing -setup -skip_cell_moves }
-  if {[lindex $routed 1] < 0} { repair_timing -hold -hold_margin 5 -skip_cell_moves }
+  if {[lindex $routed 1] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin -skip_cell_moves }
   foreach item $held { $item setDoNotTouch 0 }
   foreach inst [$block getInsts] {
     if {[dict exists $known [$inst getName]]} continue
