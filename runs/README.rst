@@ -156,6 +156,24 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,639 um2, 54.3%
+   * - `release_a0 <release_a0.rst>`_
+     - 6c98407
+     - A0 release run (``--release``), PASS
+     - +100.6
+     - 0
+     - +3.6
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,639 um2, 54.3%
+   * - `signoff_b1_1 <signoff_b1_1.rst>`_
+     - 6c98407 with the B1 patch of 7e72273
+     - whole B1 sign-off, FAIL (equiv, rtl, gatesim, electrical; power and drop not run)
+     - +98.0
+     - 0
+     - +3.4
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,652 um2, 54.3%; 121 cells added, 0 moved
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
