@@ -21,7 +21,7 @@ b1-synth: $(B1)/synth/$(TOP).v
 
 $(B1)/synth/$(TOP).v: $(B1)/design.json $(call b1_stamp,synth,$(SDC) tools/synth.tcl)
 	$(call b1_run,SYNTH_TOP=$(TOP) SYNTH_RTL="$(b1_rtl)" SYNTH_SDC=constraints/mmu_func.sdc SYNTH_OUT=$(B1)/synth $(SYNTH),synth)
-	@grep -h "FLOW-040" $(B1_LOGS)/synth.log
+	@grep -h "$(SYNTH_SUMMARY)" $(B1_LOGS)/synth.log
 
 # PATCH
 b1-patch: $(B1)/patch.txt
@@ -39,7 +39,7 @@ $(B1)/patch.txt: $(B1)/synth/$(TOP).v $(B1_START) \
 b1-eco: $(B1)/9_final.odb
 
 $(B1)/9_final.odb: $(B1)/patch.txt $(B1_START) \
-  $(call b1_stamp,eco,flow/eco.tcl $(FLOW_SETUP) $(B1)/patch.txt $(B1_FROM)/9_final.odb $(B1_FROM)/9_final.spef)
+  $(call b1_stamp,eco,flow/eco.tcl $(FLOW_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl) $(B1)/patch.txt $(B1_FROM)/9_final.odb $(B1_FROM)/9_final.spef)
 	$(call b1_run,FLOW_BUILD=$(B1) FLOW_CORNERS="slow typical fast" ECO_START=$(B1_FROM)/9_final.odb \
 	  ECO_SPEF=$(B1_FROM)/9_final.spef ECO_PATCH=$(B1)/patch.txt $(LAYOUT) flow/eco.tcl,eco)
 	@cat $(B1)/reports/eco_summary.txt
