@@ -32,7 +32,7 @@ Two causes made most of the buffers, and neither was a real hold miss.
   worst hold slack was +0.2 ps and inserted 2,179 buffers; with a margin
   of 0 it still inserted 2,108. After routing it inserted 1,350 for 8
   failing ends. A study from the same clock-tree database, with parasitics
-  from global routing, found only 160 ends below 5 ps, 31 of them scan
+  from global routing, found only 143 ends below 5 ps at the fast corner, 31 of them scan
   inputs.
 - Scan chains were cut by location before the tree existed. Along the
   chains 6,788 neighbouring pairs hung on different clock nets, and every
