@@ -414,13 +414,22 @@ extract_and_read $build/eco_routed.spef
 set routed [list [corner_slack slow max] [corner_slack fast min]]
 puts "after routing: setup [lindex $routed 0] ps at slow, hold [lindex $routed 1] ps at fast"
 
+# Pins over their slew or load limit, at any corner.
+proc limit_violations {} {
+  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
+  regexp -all {VIOLATED} $text
+}
+set limits_routed [limit_violations]
+puts "after routing: $limits_routed pins over their slew or load limit"
+
 # REPAIR OF THE CHANGED NETS
-# A setup miss, or hold under the flow's margin, is repaired on the changed
-# nets and the new cells alone: every other net and cell is held as it is
-# while the repair runs.
+# A setup miss, hold under the flow's margin, or a slew or load over its
+# limit is repaired on the changed nets and the new cells alone: every other
+# net and cell is held as it is while the repair runs. A new cell often
+# hangs on a long A0 net, so its input slew is the first to go.
 set repaired {}
 set hold_margin 5
-if {[lindex $routed 0] < 0 || [lindex $routed 1] < $hold_margin} {
+if {[lindex $routed 0] < 0 || [lindex $routed 1] < $hold_margin || $limits_routed > 0} {
   global_route -start_incremental
   set held {}
   foreach net [$block getNets] {
@@ -435,6 +444,7 @@ if {[lindex $routed 0] < 0 || [lindex $routed 1] < $hold_margin} {
   }
   set known {}
   foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
+  if {$limits_routed > 0} { repair_design }
   if {[lindex $routed 0] < 0} { repair_timing -setup -skip_cell_moves }
   if {[lindex $routed 1] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin -skip_cell_moves }
   foreach item $held { $item setDoNotTouch 0 }
@@ -464,7 +474,7 @@ if {[lindex $routed 0] < 0 || [lindex $routed 1] < $hold_margin} {
   detailed_route -output_drc $reports/eco_repair_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
   stage_hook eco_route_end
   extract_and_read $build/eco_routed.spef
-  puts "repair added [llength $repaired] cells"
+  puts "repair added [llength $repaired] cells, [limit_violations] pins over their slew or load limit left"
 }
 
 # FILL
@@ -492,6 +502,7 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $build/9_final.spef
 read_parasitics $build/9_final.spef
 set after [list [corner_slack slow max] [corner_slack fast min]]
+set limits_after [limit_violations]
 report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
@@ -532,6 +543,8 @@ set summary [dict create \
   setup_slow_after_ps [lindex $after 0] \
   hold_fast_before_ps [lindex $before 1] \
   hold_fast_after_ps [lindex $after 1] \
+  limit_violations_routed $limits_routed \
+  limit_violations_after $limits_after \
   antenna_violations $antennas]
 dict for {key value} $summary { puts "eco $key $value" }
 set channel [open $reports/eco_summary.txt w]
