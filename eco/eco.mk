@@ -72,9 +72,8 @@ check-frozen-grid-bad:
 
 # SIGN-OFF
 # The whole run on the B1 layout, then the project's checks on its netlist
-# and DEF, each run even when an earlier one fails.
-B1_KEEP = $(foreach file,9_final.v 9_final.def 9_final.odb 9_final.gds,-o $(B1)/$(file))
-
+# and DEF, each run even when an earlier one fails. The checks are called
+# directly, since a recipe line that calls make runs even under make -n.
 signoff-b1: $(B1)/9_final.gds $(B1)/9_final.v
 	@status=0; \
 	signoff run signoff/$(TOP)-b1.toml -D build=$(B1) -D a0=$(B1_FROM) -j $(SIGNOFF_JOBS) --out $(B1)/signoff --record || status=1; \
@@ -82,5 +81,5 @@ signoff-b1: $(B1)/9_final.gds $(B1)/9_final.v
 	scripts/check_scan_shift $(B1)/9_final.v --build $(B1_CHECK_LOGS)/scan || status=1; \
 	scripts/check_xstate --netlist $(B1)/9_final.v --patch $(firstword $(filter %_rtl.patch,$(B1_PATCHES))) --build $(B1_CHECK_LOGS)/xstate || status=1; \
 	scripts/check_targets $(B1)/9_final.def --floorplan-log $(B1_FROM)/logs/1_floorplan.log || status=1; \
-	$(MAKE) --no-print-directory $(B1_KEEP) check-frozen-grid || status=1; \
+	scripts/check_frozen_grid $(B1_FROM)/9_final.def $(B1)/9_final.def || status=1; \
 	exit $$status
