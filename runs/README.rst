@@ -174,6 +174,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,652 um2, 54.3%; 121 cells added, 0 moved
+   * - `signoff_b1_2 <signoff_b1_2.rst>`_
+     - 6c98407 with the B1 patch of 7e72273
+     - whole B1 sign-off, FAIL (goals: 191 cells added, at most 150)
+     - +99.6
+     - 0
+     - +3.3
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,658 um2; 191 cells added, 0 moved
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
