@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's.
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's. Row 34 is the change that the ECO's cell count called for, and rows 35 to 41 come from a review of that change, made the same way.
 
 .. list-table::
    :header-rows: 1
@@ -211,3 +211,51 @@ The plan was reviewed against the statement of work before any design work, by w
      - None needed.
      - ``+test=b1_stream`` (every lookup answered within 2,000 cycles; the longest took 134), ``+test=b1_walks``
      - pass on the B1 RTL; fail on A0's
+   * - 34
+     - Clearing only the 1 GB entries that map the marked page needs a compare and a write condition for each of the sixteen entries, about 95 cells, and the ECO then added 191 cells against its limit of 150 (runs/signoff_b1_2.rst).
+     - serious
+     - The marked refill empties the whole 1 GB array through its invalidate-all input, at the end of the cycle before the translation is written, so a 1 GB answer of the walk itself stays. Other 1 GB pages then cost a walk each.
+     - ``+test=b1_double_hit`` (a 1 GB page held before the double hit misses after it), and the ECO's cell count
+     - passes on the B1 RTL; the patch finder adds 130 cells (runs/signoff_b1_3.rst)
+   * - 35
+     - With row 34 as first written, every marked refill emptied the 1 GB array. A 64 KB run that mixes leaves with and without S doubles a page on every other lookup with no table write, so one context could keep the 1 GB array of every context empty.
+     - moderate
+     - Only a double hit whose probe hit in the 1 GB array empties it. A second bit of the leader's link carries that from the probe to the refill, with three more flops.
+     - ``+test=b1_double_hit`` (the pairs and the triple without 1 GB keep a held 1 GB page)
+     - passes on the B1 RTL
+   * - 36
+     - The clear and the write of a 1 GB translation fall in different cycles, and the specification did not say what a refill in the neighbouring cycle meets.
+     - moderate
+     - Walk answers never take two pipeline slots in a row, which the specification now states, so no other refill is written in the cycle of the clear. The clear and the writes are given in cycles before the walk's first answer.
+     - no directed case; the rule is the slot arbiter's, unchanged from A0
+     - not run as a case
+   * - 37
+     - The 1 GB tree after a marked refill was not determined: hits that read before the clear update the tree after it, and the order of the clear and the refill's own update was not given.
+     - moderate
+     - The specification leaves the replaced 1 GB entry free after such a refill until the next invalidate-all or sweep.
+     - none needed, the order is free
+     - not run
+   * - 38
+     - Two rows written for the per-entry clear (a refill and a probe of its page; the next lookup of the marked page hits once) did not allow for a later marked refill emptying the 1 GB array.
+     - moderate
+     - Both now name that case.
+     - ``+test=b1_double_hit``
+     - passes on the B1 RTL
+   * - 39
+     - The boundary between lookups that may still hit a cleared 1 GB entry and lookups that cannot was given against the slot, which no port shows.
+     - moderate
+     - It is given against the cycle r of the walk's first answer: a lookup accepted in r-6 or later cannot hit.
+     - no directed case sweeps a lookup across r-7 and r-6
+     - not run
+   * - 40
+     - An invalidation arriving just before the marked slot decides whether the walk writes, and now also whether the whole 1 GB array is emptied.
+     - minor
+     - The specification says that outcome is free, since the invalidation's own slots come after the walk's.
+     - ``+test=b1_walks`` (a stale marked walk)
+     - passes on the B1 RTL; the last cycles before the slot have no directed case
+   * - 41
+     - "As by an invalidate-all" could be read to clear the caches and the flag for large guest pages on small host pages as well, which would be unsafe for the flag.
+     - minor
+     - The specification lists what the clear leaves alone: both caches, the flag, ``CNT_INV`` and ``STATUS.INV_OVERFLOW``. The clear drives only the 1 GB array's invalidate-all input.
+     - none directed
+     - not run

@@ -469,7 +469,7 @@ A successful walk writes its translation into the array of its page size. Each w
    * - 127:93
      - zero
 
-Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
+Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
@@ -487,12 +487,16 @@ A double hit sets ``STATUS.DOUBLE_HIT`` whether or not its walk succeeds. For a 
 A double hit that starts a walk marks it. The refill slot of a marked walk removes every entry that maps the double hit's 4 KB page, and more, before it writes the translation:
 
 - In each of the three SRAM arrays every way of the set that the page's address indexes is written. The pseudo-LRU victim of the translation's own size gets the translation, whether or not another way of that set held the page, and every other way is written invalid, so other pages that share those sets are dropped as well.
-- Every 1 GB entry that maps the page's address is cleared, except the entry that a 1 GB translation is written into.
-- Only the pseudo-LRU bits of the set, or of the 1 GB tree, that receives the translation are updated, as for any refill.
+- If the double hit's probe hit in the 1 GB array, the whole 1 GB array is emptied, the entries of every context included, and its pseudo-LRU bits are cleared. Nothing else changes: the walk cache, the guest-to-host cache, the flag of `Large guest pages on small host pages`_, ``CNT_INV`` and ``STATUS.INV_OVERFLOW`` stay as they are. If the probe did not hit in the 1 GB array, that array is left alone.
+- In the SRAM arrays only the pseudo-LRU bits of the set that receives the translation are updated, as for any refill.
 
-A probe of that 4 KB page accepted after that slot hits in one size, unless a later refill of the page writes another size. Other 4 KB pages of the same large page keep their own entries, so each of them may be a double hit once more and is cleaned up by its own marked walk. A marked walk that faults, or that goes stale at an invalidation, writes nothing, like any other walk, so the entries stay and the next lookup of the page is a double hit again. A double hit that finds a walk of its page already under way waits for it and does not mark it. That walk's refill writes only its own size, and the next lookup of the page may be a double hit that starts a marked walk of its own.
+Let r be the cycle in which the answer of the walk's first miss leaves. The SRAM sets, and a 1 GB translation, are written at the end of cycle r-4, like any refill. The 1 GB array is emptied at the end of cycle r-5, so a 1 GB translation of the walk itself stays. A lookup accepted in cycle r-6 or later finds only 1 GB entries written after the clear, and one accepted earlier may still hit an entry that the clear removes. Walk answers never take two pipeline slots in a row, so no other refill is written in the cycle of the clear. Hits of lookups that read the 1 GB array before the clear can update its tree after it, so which 1 GB entry a later refill replaces is left free until the next invalidate-all or sweep.
 
-No double hit loops. Every miss that reaches the walk unit is answered by the walk that it started or waited for. A lookup is looked up again only after a new refill of its page lands after its last read, and such refills come from distinct walks, so the number of second looks is bounded. A page that is looked up without pause is answered from one walk after another while its entries are doubled, and from the arrays once a marked walk has succeeded.
+Emptying the whole 1 GB array needs no logic for each entry, which keeps the change within the ECO's cell limit. Other 1 GB pages then cost a walk each, once for each marked walk whose double hit took in the 1 GB array. Such double hits come back only while the tables or a stale cache entry keep giving the region's pages in another size, so a 64 KB run that mixes leaves with and without S, which doubles pages without a 1 GB entry, never empties the array.
+
+A probe of that 4 KB page accepted after that slot hits in one size, unless a later refill of the page writes another size or a later marked refill empties the 1 GB array that holds it. Other 4 KB pages of the same large page keep their own entries, so each of them may be a double hit once more and is cleaned up by its own marked walk. A marked walk that faults, or that goes stale at an invalidation, writes nothing, like any other walk, so the entries stay and the next lookup of the page is a double hit again. A double hit that finds a walk of its page already under way waits for it and does not mark it. That walk's refill writes only its own size, and the next lookup of the page may be a double hit that starts a marked walk of its own.
+
+No double hit loops. Every miss that reaches the walk unit is answered by the walk that it started or waited for. A lookup is looked up again only after a new refill of its page lands after its last read, and such refills come from distinct walks, so the number of second looks is bounded. A page that is looked up without pause is answered from one walk after another while its entries are doubled, and from the arrays once a marked walk has succeeded, until its entry is removed again.
 
 Misses and walks
 ~~~~~~~~~~~~~~~~
@@ -545,7 +549,7 @@ Requests that meet
    * - Both L1 ports ask for one page
      - Both are accepted in different cycles and answered independently. If both miss, the later one waits on the first one's walk and gets the same translation.
    * - A refill and a probe of its page
-     - The refill is written in its slot's first stage, so a probe accepted in the cycle after the refill's slot sees it. A probe that read earlier and missed is looked up again and hits, unless in B1 a marked refill of another page in the same sets removed the entry first.
+     - The refill is written in its slot's first stage, so a probe accepted in the cycle after the refill's slot sees it. A probe that read earlier and missed is looked up again and hits, unless in B1 a marked refill removed the entry first: one of another page in the same sets, or, for a 1 GB entry, one that empties the 1 GB array.
    * - Two walks of one page
      - The second miss of one 4 KB page waits for the first one's walk, unless that walk went stale at an invalidation before the second miss reached the walk unit; the second miss then walks again, and only its walk writes. Two 4 KB pages of one large page may be walked together, and both refills are written.
    * - Invalidation against lookups
@@ -563,7 +567,9 @@ Requests that meet
    * - B1: a double hit and a refill of its page
      - A refill written before the double hit's probe read the arrays is what the probe sees. A refill whose translation maps the lookup's address and that is written after the probe makes the double hit look up again; if that look finds one size it is a hit, and if it finds two it is a double hit again, with ``STATUS.DOUBLE_HIT`` set once more. A second look between the slots of a context invalidation or an invalidate-all may see any mix of cleared and uncleared sets.
    * - B1: a double hit and an invalidation
-     - A double hit accepted in or before the invalidation's cycle is ordered before it. Its walk, if the invalidation finds it in flight, goes stale, answers with ``rsp_use_once`` set and removes nothing. An address invalidation of the page removes both entries, as in A0.
+     - A double hit accepted in or before the invalidation's cycle is ordered before it. Its walk, if the invalidation finds it in flight, goes stale, answers with ``rsp_use_once`` set and removes nothing. For an invalidation that arrives in the last cycles before the walk's slot, whether the walk writes, and so whether it empties the 1 GB array, is free, since the invalidation's own slots come after that slot. An address invalidation of the page removes both entries, as in A0.
+   * - B1: a marked refill and lookups of other pages
+     - With r the cycle of the walk's first answer, a probe accepted in cycle r-7 or earlier may still hit a 1 GB entry that the refill clears, and one accepted in cycle r-6 or later finds only 1 GB entries written after the clear. The writes of the page's SRAM sets are ordered like those of any refill (see A refill and a probe of its page).
    * - B1: a double hit and a core reset
      - The reset drops the miss without a response, the sweep removes every entry, and ``STATUS.DOUBLE_HIT`` returns to 0. An AXI4-Lite reset alone does not change the bit, except that a write of 1 whose address and data were both taken before the AXI reset takes effect may or may not be carried out, and gets no response.
    * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit

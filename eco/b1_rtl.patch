@@ -1,21 +1,23 @@
 diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
 --- a/rtl/mmu.sv
 +++ b/rtl/mmu.sv
-@@ -162,11 +162,13 @@
+@@ -162,11 +162,15 @@
    logic [4:0]   miss_free;
    logic         miss_valid;
    request_t     miss_request;
 +  logic         miss_double_hit;
++  logic         miss_double_giga;
    logic         done_valid;
    logic         done_ready;
    request_t     done_request;
    translation_t done_result;
    logic         done_write;
 +  logic         done_marked;
++  logic         done_marked_giga;
  
    logic [39:0]  ctx_base;
    logic [39:0]  host_root;
-@@ -175,6 +177,7 @@
+@@ -175,6 +179,7 @@
    logic         ev_hit;
    logic         ev_miss;
    logic         ev_fault;
@@ -23,14 +25,16 @@ diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
    logic         ev_inv;
    logic         ev_inv_overflow;
    logic         ev_walk_done;
-@@ -289,12 +292,15 @@
+@@ -289,12 +294,17 @@
      .done_request       (done_request),
      .done_result        (done_result),
      .done_write         (done_write),
 +    .done_marked        (done_marked),
++    .done_marked_giga   (done_marked_giga),
      .miss_valid         (miss_valid),
      .miss_request       (miss_request),
 +    .miss_double_hit    (miss_double_hit),
++    .miss_double_giga   (miss_double_giga),
      .ev_lookup          (ev_lookup),
      .ev_hit             (ev_hit),
      .ev_miss            (ev_miss),
@@ -40,21 +44,23 @@ diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
    );
  
    // WALK UNIT
-@@ -307,11 +313,13 @@
+@@ -307,11 +317,15 @@
      .miss_free      (miss_free),
      .miss_valid     (miss_valid),
      .miss_request   (miss_request),
 +    .miss_double_hit (miss_double_hit),
++    .miss_double_giga (miss_double_giga),
      .done_valid     (done_valid),
      .done_ready     (done_ready),
      .done_request   (done_request),
      .done_result    (done_result),
      .done_write     (done_write),
 +    .done_marked    (done_marked),
++    .done_marked_giga (done_marked_giga),
      .splintered_ready (splintered_ready),
      .inv_accept     (inv_accept),
      .inv_kind       (inv_accept_kind),
-@@ -365,6 +373,7 @@
+@@ -365,6 +379,7 @@
      .ev_miss         (ev_miss),
      .ev_walk_done    (ev_walk_done),
      .ev_fault        (ev_fault),
@@ -81,61 +87,19 @@ diff -ruN a/rtl/mmu_config.sv b/rtl/mmu_config.sv
      .ev_inv          (ev_inv),
      .ev_walk_read    (ev_walk_read),
      .ev_inv_overflow (ev_inv_overflow),
-diff -ruN a/rtl/mmu_giga_array.sv b/rtl/mmu_giga_array.sv
---- a/rtl/mmu_giga_array.sv
-+++ b/rtl/mmu_giga_array.sv
-@@ -16,6 +16,10 @@
-   input  logic        clear,            // entries that the probe two slots back matched
-   input  logic        clear_all,
- 
-+  // C+2 PURGE
-+  input  logic        purge,            // entries that match the page of the marked refill a cycle back
-+  input  logic        purge_keep,       // that refill wrote refill_entry, which stays
-+
-   // C+2 COMPARE AND SELECT
-   input  logic        compare,
-   input  logic [21:0] tag,
-@@ -44,7 +48,7 @@
-   logic [15:0] match_q;
- 
-   // CLOCK GATE
--  assign write_enable = reset || refill || clear || clear_all;
-+  assign write_enable = reset || refill || clear || clear_all || purge;
- 
-   mmu_clock_gate u_clock_gate (
-     .clk         (clk),
-@@ -76,8 +80,10 @@
-   // ENTRIES
-   for (genvar e = 0; e < 16; e++) begin : g_entry
-     logic refill_here;
-+    logic purge_here;
- 
-     assign refill_here = refill && refill_entry == 4'(e);
-+    assign purge_here  = purge && match[e] && !(purge_keep && refill_entry == 4'(e));
- 
-     always_ff @(posedge array_clk) begin
-       if (reset || clear_all) begin
-@@ -89,6 +95,9 @@
-       else if (clear && match_q[e]) begin
-         valid[e] <= 1'b0;
-       end
-+      else if (purge_here) begin
-+        valid[e] <= 1'b0;
-+      end
-     end
- 
-     always_ff @(posedge array_clk) begin
 diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
 --- a/rtl/mmu_lookup_pipe.sv
 +++ b/rtl/mmu_lookup_pipe.sv
-@@ -52,14 +52,17 @@
+@@ -52,14 +52,19 @@
    input  request_t     done_request,
    input  translation_t done_result,
    input  logic         done_write,
 +  input  logic         done_marked,
++  input  logic         done_marked_giga,
    output logic         miss_valid,
    output request_t     miss_request,
 +  output logic         miss_double_hit,
++  output logic         miss_double_giga,
  
    // EVENTS
    output logic         ev_lookup,
@@ -147,7 +111,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  );
  
    // SLOT REGISTER (C)
-@@ -183,6 +186,7 @@
+@@ -183,6 +188,7 @@
    logic [7:0] set_64k;
    logic [7:0] set_2m;
    logic [3:0] victim1;
@@ -155,7 +119,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  
    always_ff @(posedge clk) begin
      if (entering_kind != '0) begin
-@@ -193,6 +197,7 @@
+@@ -193,6 +199,7 @@
      end
      if (entering_kind.done) begin
        victim1 <= entering_victim;
@@ -163,7 +127,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      end
      if (kind1 != '0) begin
        slot2 <= slot1;
-@@ -228,6 +233,14 @@
+@@ -228,6 +235,14 @@
    logic       refill_64k;
    logic       refill_2m;
    logic       refill_1g;
@@ -178,7 +142,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  
    logic [3:0] match_4k;        // c+2 compare registers, read by a clear slot
    logic [1:0] match_64k;
-@@ -252,17 +265,28 @@
+@@ -252,17 +267,28 @@
    assign refill_2m  = refill && result1.size == SIZE_2M;
    assign refill_1g  = refill && result1.size == SIZE_1G;
  
@@ -213,7 +177,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    end
  
    // WRITE DATA
-@@ -308,7 +332,7 @@
+@@ -308,7 +334,7 @@
      .ce           (ce_4k[0]),
      .we           (we_4k[0]),
      .addr         (set_4k),
@@ -222,7 +186,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -322,7 +346,7 @@
+@@ -322,7 +348,7 @@
      .ce           (ce_4k[1]),
      .we           (we_4k[1]),
      .addr         (set_4k),
@@ -231,7 +195,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -336,7 +360,7 @@
+@@ -336,7 +362,7 @@
      .ce           (ce_4k[2]),
      .we           (we_4k[2]),
      .addr         (set_4k),
@@ -240,7 +204,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -350,7 +374,7 @@
+@@ -350,7 +376,7 @@
      .ce           (ce_4k[3]),
      .we           (we_4k[3]),
      .addr         (set_4k),
@@ -249,7 +213,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -364,7 +388,7 @@
+@@ -364,7 +390,7 @@
      .ce           (ce_64k[0]),
      .we           (we_64k[0]),
      .addr         (set_64k),
@@ -258,7 +222,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:12]),
      .ctx          (slot2.request.ctx),
-@@ -378,7 +402,7 @@
+@@ -378,7 +404,7 @@
      .ce           (ce_64k[1]),
      .we           (we_64k[1]),
      .addr         (set_64k),
@@ -267,7 +231,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:12]),
      .ctx          (slot2.request.ctx),
-@@ -392,7 +416,7 @@
+@@ -392,7 +418,7 @@
      .ce           (ce_2m[0]),
      .we           (we_2m[0]),
      .addr         (set_2m),
@@ -276,7 +240,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:17]),
      .ctx          (slot2.request.ctx),
-@@ -406,7 +430,7 @@
+@@ -406,7 +432,7 @@
      .ce           (ce_2m[1]),
      .we           (we_2m[1]),
      .addr         (set_2m),
@@ -285,38 +249,37 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:17]),
      .ctx          (slot2.request.ctx),
-@@ -421,6 +445,16 @@
+@@ -421,6 +447,13 @@
    page_t      giga_page2;
    logic       giga_touch;
    logic [3:0] giga_touch_entry;
-+  logic       giga_purge;
-+  logic       giga_purge_keep;
++  logic       giga_flush;
 +
-+  // The 1 GB entries of a marked refill's page are found by the 1 GB compare
-+  // in the refill's c+2 and cleared at its end. The slot after the refill
-+  // compares a cycle later, so no lookup sees them. victim1 and marked1
-+  // still hold the refill's values then, because walk answers never take two
-+  // slots in a row.
-+  assign giga_purge      = kind2.done && slot2.write && marked1;
-+  assign giga_purge_keep = result2.size == SIZE_1G;
++  // A walk marked by a double hit that took in the 1 GB array empties that
++  // array in the cycle its slot enters, through the invalidate-all input, so
++  // that its own 1 GB translation written at c+1 stays. The victim was taken
++  // before the clear.
++  assign giga_flush = entering_kind.done && done_write && done_marked_giga;
  
    mmu_giga_array u_tlb1g (
      .clk            (clk),
-@@ -434,6 +468,8 @@
+@@ -433,7 +466,7 @@
+     .refill_tag     (slot1.request.vpn[39:18]),
      .refill_page    (refill_page),
      .clear          (kind1.clear),
-     .clear_all      (kind1.clear_all),
-+    .purge          (giga_purge),
-+    .purge_keep     (giga_purge_keep),
+-    .clear_all      (kind1.clear_all),
++    .clear_all      (kind1.clear_all || giga_flush),
      .compare        (compare2),
      .tag            (slot2.request.vpn[39:18]),
      .ctx        (slot2.request.ctx),
-@@ -459,10 +495,25 @@
+@@ -459,10 +492,29 @@
    logic       hit_1g;
    logic [3:0] entry_1g;
    page_t      select_1g;
 +  logic       several_sizes3;
 +  logic       several_sizes;
++  logic       several_giga;     // one of those sizes was 1 GB
++  logic       double_giga;
 +
 +  // DOUBLE HIT
 +  // A page held in two sizes is trusted in neither. Its lookup reaches c+4
@@ -328,6 +291,8 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
 +
 +  always_ff @(posedge clk) begin
 +    several_sizes <= several_sizes3;
++    several_giga  <= several_sizes3 && giga_hit2;
++    double_giga   <= several_giga;
 +  end
  
    mmu_way_select #(.WAYS(4), .WAY_BITS(2)) u_select4k (
@@ -337,7 +302,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .way_page (page_4k),
      .hit      (hit_4k),
      .way      (way_4k),
-@@ -472,6 +523,7 @@
+@@ -472,6 +524,7 @@
    mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select64k (
      .clk      (clk),
      .way_hit  (match_64k),
@@ -345,7 +310,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .way_page (page_64k),
      .hit      (hit_64k),
      .way      (way_64k),
-@@ -481,6 +533,7 @@
+@@ -481,6 +534,7 @@
    mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select2m (
      .clk      (clk),
      .way_hit  (match_2m),
@@ -353,7 +318,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .way_page (page_2m),
      .hit      (hit_2m),
      .way      (way_2m),
-@@ -489,7 +542,7 @@
+@@ -489,7 +543,7 @@
  
    // The 1 GB array selects in c+2, so its result waits here one cycle.
    always_ff @(posedge clk) begin
@@ -362,7 +327,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -503,6 +556,7 @@
+@@ -503,6 +557,7 @@
  
    logic         lookup_hit;
    logic         lookup_miss;
@@ -370,7 +335,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    logic [1:0]   hit_size;
    logic         respond;
    translation_t answer;
-@@ -516,12 +570,14 @@
+@@ -516,12 +571,14 @@
      .page_2m     (select_2m),
      .hit_1g      (hit_1g),
      .page_1g     (select_1g),
@@ -385,7 +350,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .hit_size    (hit_size),
      .respond     (respond),
      .answer      (answer)
-@@ -735,6 +791,7 @@
+@@ -735,6 +792,7 @@
        ev_hit    <= 1'b0;
        ev_miss   <= 1'b0;
        ev_fault  <= 1'b0;
@@ -393,7 +358,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      end
      else begin
        ev_lookup <= accept_i || accept_d;
-@@ -742,7 +799,13 @@
+@@ -742,7 +800,14 @@
        ev_hit    <= lookup_hit && !kind4.replay;
        ev_miss   <= lookup_miss && !kind4.replay;
        ev_fault  <= respond && answer.fault;
@@ -404,7 +369,8 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  
 +  // A double hit that goes on to the miss queue is in miss_valid when its
 +  // event is high, so the event marks it.
-+  assign miss_double_hit = ev_double_hit;
++  assign miss_double_hit  = ev_double_hit;
++  assign miss_double_giga = double_giga;
 +
  endmodule
 diff -ruN a/rtl/mmu_merge.sv b/rtl/mmu_merge.sv
@@ -437,66 +403,72 @@ diff -ruN a/rtl/mmu_merge.sv b/rtl/mmu_merge.sv
 diff -ruN a/rtl/mmu_miss_queue.sv b/rtl/mmu_miss_queue.sv
 --- a/rtl/mmu_miss_queue.sv
 +++ b/rtl/mmu_miss_queue.sv
-@@ -11,6 +11,7 @@
+@@ -11,6 +11,8 @@
    output logic [4:0]                  miss_free,
    input  logic                        miss_valid,
    input  request_t                    miss_request,
 +  input  logic                        miss_double_hit,
++  input  logic                        miss_double_giga,
  
    // ANSWERS
    output logic                        done_valid,
-@@ -18,6 +19,7 @@
+@@ -18,6 +20,8 @@
    output request_t                    done_request,
    output translation_t                done_result,
    output logic                        done_write,
 +  output logic                        done_marked,  // the answer's walk was started by a double hit
++  output logic                        done_marked_giga,  // one that hit in the 1 GB array
  
    input  logic                        inv_accept,
  
-@@ -43,7 +45,7 @@
+@@ -43,7 +47,7 @@
    logic [ENTRIES-1:0]      started;
    logic [ENTRIES-1:0]      answered;   // the leader's own answer was taken a cycle ago
    logic [ENTRIES-1:0]      stale;      // walk in flight at an invalidation
 -  logic [ENTRIES-1:0][3:0] link;
-+  logic [ENTRIES-1:0][3:0] link;       // bit 0 of a leader's link marks its walk
++  logic [ENTRIES-1:0][3:0] link;       // bits 1:0 of a leader's link mark its walk
    request_t                entry_request [ENTRIES];
  
    // START ORDER
-@@ -72,6 +74,7 @@
+@@ -72,6 +76,8 @@
    // this register, because the request comes from the far side of the block.
    logic     arrival_valid;
    request_t arrival;
 +  logic     arrival_double_hit;
++  logic     arrival_double_giga;
  
    always_ff @(posedge clk) begin
      if (reset) begin
-@@ -84,7 +87,8 @@
+@@ -84,7 +90,9 @@
  
    always_ff @(posedge clk) begin
      if (miss_valid) begin
 -      arrival <= miss_request;
 +      arrival            <= miss_request;
 +      arrival_double_hit <= miss_double_hit;
++      arrival_double_giga <= miss_double_giga;
      end
    end
  
-@@ -197,6 +201,15 @@
+@@ -197,6 +205,17 @@
    assign next_follower = answer_state == ANSWER_FOLLOWERS && (!done_valid || handshake) && follower != '0;
    assign group_end     = answer_state == ANSWER_FOLLOWERS && (!done_valid || handshake) && follower == '0;
  
 +  // MARK
 +  // A leader waits on no other entry, so its link holds the mark of a walk
-+  // that a double hit started, which saves a flop per entry. A double hit
-+  // that joins a walk leaves it unmarked.
++  // that a double hit started, which saves flops per entry. Bit 1 says that
++  // the double hit took in the 1 GB array. A double hit that joins a walk
++  // leaves it unmarked.
 +  logic [3:0] arrival_link;
 +
-+  assign arrival_link = joined ? match_index : {3'd0, arrival_double_hit};
-+  assign done_marked  = link[current][0];
++  assign arrival_link     = joined ? match_index : {2'd0, arrival_double_giga, arrival_double_hit};
++  assign done_marked      = link[current][0];
++  assign done_marked_giga = link[current][1];
 +
    // ENTRY STATE
    logic free_done;
    assign free_done = handshake && answer_state == ANSWER_FOLLOWERS;
-@@ -222,7 +235,7 @@
+@@ -222,7 +241,7 @@
      if (arrival_valid) begin
        entry_request[free_index] <= arrival;
        leader[free_index]        <= !joined;
@@ -568,33 +540,37 @@ diff -ruN a/rtl/mmu_regs.sv b/rtl/mmu_regs.sv
 diff -ruN a/rtl/mmu_walk_unit.sv b/rtl/mmu_walk_unit.sv
 --- a/rtl/mmu_walk_unit.sv
 +++ b/rtl/mmu_walk_unit.sv
-@@ -12,6 +12,7 @@
+@@ -12,6 +12,8 @@
    output logic [4:0]   miss_free,
    input  logic         miss_valid,
    input  request_t     miss_request,
 +  input  logic         miss_double_hit,
++  input  logic         miss_double_giga,
  
    // ANSWERS AND REFILLS
    output logic         done_valid,
-@@ -19,6 +20,7 @@
+@@ -19,6 +21,8 @@
    output request_t     done_request,
    output translation_t done_result,
    output logic         done_write,
 +  output logic         done_marked,
++  output logic         done_marked_giga,
    output logic         splintered_ready,  // a walk ended smaller than its guest leaf
  
    // INVALIDATIONS
-@@ -126,11 +128,13 @@
+@@ -126,11 +130,15 @@
      .miss_free      (miss_free),
      .miss_valid     (miss_valid),
      .miss_request   (miss_request),
 +    .miss_double_hit (miss_double_hit),
++    .miss_double_giga (miss_double_giga),
      .done_valid     (done_valid),
      .done_ready     (done_ready),
      .done_request   (done_request),
      .done_result    (done_result),
      .done_write     (done_write),
 +    .done_marked    (done_marked),
++    .done_marked_giga (done_marked_giga),
      .inv_accept     (inv_accept),
      .walker_busy    (busy),
      .start          (start),
