@@ -136,7 +136,7 @@ The plan was reviewed against the statement of work before any design work, by w
    * - 21
      - A double hit that is only sent to a walker leaves both entries valid, so every later lookup of the page walks again, and the statement of work's estimate of two flops leaves no room to remove them; a mark that travels with the miss needs more state and touches the miss queue, the arrays' write enables and the 1 GB array.
      - serious
-     - The removal is kept, since without it a doubled page is walked on every lookup until software acts. The walk that a double hit starts is marked, and its refill removes the page from all sizes. The mark lives in bit 0 of the leader's link field, which a leader never uses, so the patch adds five flops and no flop per queue entry. The ECO's 150-cell limit is held by the ``mmu-b1`` goals.
+     - The removal is kept, since without it a doubled page is walked on every lookup until software acts. The walk that a double hit starts is marked, and its refill removes the page from all sizes. The mark lives in bit 0 of the leader's link field, which a leader never uses, so the patch adds five flops and no flop per queue entry (eight with the 1 GB bit of row 35). The ECO's 150-cell limit is held by the ``mmu-b1`` goals.
      - ``+test=b1_double_hit`` (the next lookup of the page hits in one size), and the ECO's cell count
      - passes on the B1 RTL; fails on A0's
    * - 22
