@@ -183,6 +183,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,658 um2; 191 cells added, 0 moved
+   * - `signoff_b1_3 <signoff_b1_3.rst>`_
+     - 6c98407 with the B1 patch of d894e03
+     - whole B1 sign-off, FAIL (frozen: three new flops not in the exception list); goals pass
+     - +89.6
+     - 0
+     - +3.4
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,654 um2, 54.3%; 144 cells added, 0 moved
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
