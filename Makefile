@@ -96,7 +96,7 @@ $(BUILD)/9_final.odb: $(BUILD)/8_route.odb $(call stamp,finish,flow/finish.tcl $
 	$(call run,$(LATE) flow/finish.tcl,9_final)
 	@cat $(BUILD)/reports/9_final_summary.txt
 
-$(BUILD)/9_final.def $(BUILD)/9_final.v: $(BUILD)/9_final.odb
+$(BUILD)/9_final.def $(BUILD)/9_final.v $(BUILD)/9_final.spef: $(BUILD)/9_final.odb
 	@true
 
 # GDS
@@ -174,9 +174,11 @@ check-power-sources-bad:
 
 # SIGN-OFF
 # Both steppings: A0 from the sources, and B1 as the ECO on A0's routed
-# layout, whose stage and run go beside A0's run. Each level's whole run is
-# followed by every project check on it, each run even when an earlier one
-# fails. The checks take the layout as it is, so a source edited during the
+# layout, whose stage and run go beside A0's run. A0's layout is made first
+# in a make of its own, because the B1 stamps hash A0's routed files, and a
+# make that read them before they existed would redo the ECO for B1's views.
+# Each level's whole run is followed by every project check on it, each run
+# even when an earlier one fails. The checks take the layout as it is, so a source edited during the
 # run rebuilds nothing under them.
 SIGNOFF_JOBS ?= $(THREADS)
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
@@ -186,6 +188,7 @@ SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 
 signoff:
 	@status=0; \
+	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory -k -j 2 signoff-a0 signoff-b1 || status=1; \
 	$(MAKE) --no-print-directory b1-views || status=1; \
 	exit $$status
