@@ -7,8 +7,10 @@ B1_LOGS = $(B1)/logs
 B1_START = $(foreach file,9_final.odb 9_final.def 9_final.v 9_final.spef,$(B1_FROM)/$(file))
 B1_CHECK_LOGS = $(B1)/checks
 
-# Stamps of the B1 stages, by content as in the Makefile. They also hold
-# the A0 layout that a stage reads, so that a new A0 layout redoes the ECO.
+# Stamps of the B1 stages, by content as in the Makefile. They hash only
+# committed files: a built file hashed while missing changes the stamp at the
+# next make and redoes the stage. The A0 layout and the B1 netlist are
+# prerequisites by date.
 b1_stamp = $(shell mkdir -p $(B1)/stamps; sum=$$(sha256sum $(2) | sha256sum); \
   [ "$$sum" = "$$(cat $(B1)/stamps/$(1) 2>/dev/null)" ] || echo "$$sum" > $(B1)/stamps/$(1); echo $(B1)/stamps/$(1))
 b1_run = mkdir -p $(B1_LOGS) && ( $(1) ) > $(B1_LOGS)/$(2).log 2>&1 || { tail -n 30 $(B1_LOGS)/$(2).log; exit 1; }
@@ -27,7 +29,7 @@ $(B1)/synth/$(TOP).v: $(B1)/design.json $(call b1_stamp,synth,$(SDC) tools/synth
 b1-patch: $(B1)/patch.txt
 
 $(B1)/patch.txt: $(B1)/synth/$(TOP).v $(B1_START) \
-  $(call b1_stamp,patch,scripts/eco_patch $(B1)/synth/$(TOP).v $(B1_FROM)/9_final.v $(B1_FROM)/9_final.def)
+  $(call b1_stamp,patch,scripts/eco_patch)
 	mkdir -p $(B1)/reports
 	$(call b1_run,python3 -B scripts/eco_patch $(B1_FROM)/9_final.v $(B1_FROM)/9_final.def $< -o $@.new \
 	  --report $(B1)/reports/patch.txt && mv $@.new $@,patch)
@@ -39,7 +41,7 @@ $(B1)/patch.txt: $(B1)/synth/$(TOP).v $(B1_START) \
 b1-eco: $(B1)/9_final.odb
 
 $(B1)/9_final.odb: $(B1)/patch.txt $(B1_START) \
-  $(call b1_stamp,eco,flow/eco.tcl $(FLOW_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl) $(B1)/patch.txt $(B1_FROM)/9_final.odb $(B1_FROM)/9_final.spef)
+  $(call b1_stamp,eco,flow/eco.tcl $(FLOW_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl))
 	$(call b1_run,FLOW_BUILD=$(B1) FLOW_CORNERS="slow typical fast" ECO_START=$(B1_FROM)/9_final.odb \
 	  ECO_SPEF=$(B1_FROM)/9_final.spef ECO_PATCH=$(B1)/patch.txt $(LAYOUT) flow/eco.tcl,eco)
 	@cat $(B1)/reports/eco_summary.txt
