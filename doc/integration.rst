@@ -159,9 +159,15 @@ A0 and B1
 
 B1 differs from A0 only in the double-hit rule of ``doc/interface.rst``: a
 lookup that hits in two page sizes is answered from a walk and sets
-``STATUS.DOUBLE_HIT``, and ``ID`` reads stepping 1. B1 is made as an ECO on
-A0's routed database, so macros, pins, power grid and clock tree are the
-same; the patch adds about 120 cells, five of them flops on existing clock
-leaves and scan chains, and moves none (``build/b1/reports/eco_summary.txt``
-of ``make b1-eco``). Its views replace A0's one for one. B1 is not signed off
-yet (README); until it is, its views are for integration trials only.
+``STATUS.DOUBLE_HIT``, and ``ID`` reads stepping 1. The marked walk's refill
+empties the page's SRAM sets and, when the double hit took in the 1 GB
+array, that whole array, so a double hit costs other pages some walks but
+never loops. B1 is made as an ECO on A0's routed database, so macros, pins,
+power grid and clock tree are the same. It adds 144 cells, eight of them
+flops on existing clock leaves and scan chains, removes 6 and moves none
+(runs/signoff_b1_3.rst). Its views replace A0's one for one. The mean clock
+arrival on ``clk`` is 243.1, 181.2 and 146.7 ps at SS, TT and FF in B1,
+against 242.9, 181.1 and 146.6 ps in A0, and the port registers' skew is
+16.9 ps against 17.0. The worst setup slack at SS is 89.6 ps in B1 against
+100.6 ps in A0, on a path inside the block, and hold at FF is 3.4 against
+3.6 ps.

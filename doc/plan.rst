@@ -709,7 +709,7 @@ Targets
 ECO
 ---
 
-For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and sets ``STATUS.DOUBLE_HIT``, which A0 reserves and reads as zero, and the walk that it starts is marked, so that its refill removes the doubled entries (doc/interface.rst, Double hits in B1). The first estimate was about 50 gates and two flops in the merge. The removal, which the review of the rule kept (doc/design_review.rst, row 21), takes the change to eight flops and about 130 cells:
+For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and sets ``STATUS.DOUBLE_HIT``, which A0 reserves and reads as zero, and the walk that it starts is marked, so that its refill removes the doubled entries (doc/interface.rst, Double hits in B1). The first estimate was about 50 gates and two flops in the merge. The removal, which the review of the rule kept (doc/design_review.rst, row 21), takes the change to eight flops and 144 cells with the ECO stage's slew repair (runs/signoff_b1_3.rst):
 
 - The four c+4 hit registers drop their hit when two sizes hit, and a new flop carries that condition to c+4. Everything behind c+4 (merge, pseudo-LRU, replay, counters, responses) keeps A0's logic, so the ECO touches none of it. The paths into those registers had over 700 ps of setup slack at SS.
 - The double-hit event flop at c+5, the sticky status bit and the stepping field of ``ID`` in the register block.
