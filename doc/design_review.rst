@@ -216,13 +216,13 @@ The plan was reviewed against the statement of work before any design work, by w
      - serious
      - The marked refill empties the whole 1 GB array through its invalidate-all input, at the end of the cycle before the translation is written, so a 1 GB answer of the walk itself stays. Other 1 GB pages then cost a walk each.
      - ``+test=b1_double_hit`` (a 1 GB page held before the double hit misses after it), and the ECO's cell count
-     - passes on the B1 RTL; the patch finder adds 130 cells (runs/signoff_b1_3.rst)
+     - passes on the B1 RTL; fails on the per-entry clear of 0bfa356 (a held 1 GB page "must miss but was answered at c+5"); the ECO adds 144 cells (runs/signoff_b1_3.rst)
    * - 35
      - With row 34 as first written, every marked refill emptied the 1 GB array. A 64 KB run that mixes leaves with and without S doubles a page on every other lookup with no table write, so one context could keep the 1 GB array of every context empty.
      - moderate
      - Only a double hit whose probe hit in the 1 GB array empties it. A second bit of the leader's link carries that from the probe to the refill, with three more flops.
      - ``+test=b1_double_hit`` (the pairs and the triple without 1 GB keep a held 1 GB page)
-     - passes on the B1 RTL
+     - passes on the B1 RTL; fails with the clear on every marked refill (a held 1 GB page "must hit but was answered after 44 cycles")
    * - 36
      - The clear and the write of a 1 GB translation fall in different cycles, and the specification did not say what a refill in the neighbouring cycle meets.
      - moderate
