@@ -201,6 +201,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,639 and 7,654 um2, 54.3%; B1 144 cells added, 0 moved
+   * - `signoff_10 <signoff_10.rst>`_
+     - 6c98407, and the B1 patch of d894e03
+     - whole sign-off of both levels from a clean clone of 3855f4d, PASS for ``mmu`` and ``mmu-b1``; same layouts as signoff_9
+     - +100.6 (A0), +89.6 (B1)
+     - 0
+     - +3.6 (A0), +3.4 (B1)
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,639 and 7,654 um2, 54.3%; B1 144 cells added, 0 moved
    * - `release_b1 <release_b1.rst>`_
      - 6c98407 with the B1 patch of d894e03
      - B1 release run (``--release``), PASS
