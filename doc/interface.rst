@@ -473,7 +473,7 @@ Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB 
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
-In the B1 stepping a lookup that hits in more than one page size is not answered from the arrays (see Double hits in B1).
+In the B1 stepping a lookup that hits in more than one page size is not answered from the arrays (see Double hits in B1). B2 has a control bit that turns that rule off (see The B2 switch).
 
 Double hits in B1
 ~~~~~~~~~~~~~~~~~
@@ -497,6 +497,21 @@ Emptying the whole 1 GB array needs no logic for each entry, which keeps the cha
 A probe of that 4 KB page accepted after that slot hits in one size, unless a later refill of the page writes another size or a later marked refill empties the 1 GB array that holds it. Other 4 KB pages of the same large page keep their own entries, so each of them may be a double hit once more and is cleaned up by its own marked walk. A marked walk that faults, or that goes stale at an invalidation, writes nothing, like any other walk, so the entries stay and the next lookup of the page is a double hit again. A double hit that finds a walk of its page already under way waits for it and does not mark it. That walk's refill writes only its own size, and the next lookup of the page may be a double hit that starts a marked walk of its own.
 
 No double hit loops. Every miss that reaches the walk unit is answered by the walk that it started or waited for. A lookup is looked up again only after a new refill of its page lands after its last read, and such refills come from distinct walks, so the number of second looks is bounded. A page that is looked up without pause is answered from one walk after another while its entries are doubled, and from the arrays once a marked walk has succeeded, until its entry is removed again.
+
+The B2 switch
+~~~~~~~~~~~~~
+
+B2 is B1 with one control bit, ``CTRL.DOUBLE_HIT_OFF`` (bit 2). It resets to 0, so a B2 block out of reset behaves exactly as B1. While the bit is 1, a double hit is answered as A0 answers it: the larger page is returned at c+5 with its own permission check, the pseudo-LRU bits of the hit are updated as for any hit, it counts in ``CNT_HIT``, and no walk is started, so no walk is marked and nothing is purged. ``STATUS.DOUBLE_HIT`` still records every double hit while the bit is 1, at the same cycles as in B1, so software can see that doubled pages exist while the rule is off. A lookup with an illegal access type is answered with fault 7 whatever the bit.
+
+Each probe, a second look included, reads the bit once, in its own cycle c+3, and is handled from then on by the value that it read. A write of the bit is carried out in one ``clk`` cycle w of the ``axi_clk`` cycle in which the write is carried out, and the bit holds the new value from cycle w+1. A lookup accepted in cycle w-2 or later is judged by the new value, and one accepted earlier by the old. In terms of the AXI4-Lite port, every lookup accepted before the ``axi_clk`` cycle in which the later of the write's address and data handshakes takes place sees the old value, every lookup accepted in or after the first cycle of ``axi_bvalid`` sees the new one, and a lookup accepted in between may see either.
+
+A write of the bit changes nothing that is already under way:
+
+- A double hit that read 0 has been turned into a miss. It waits for or starts its walk and is answered from it, and a walk that it started stays marked. Setting the bit afterwards does not cancel the mark, so that walk's refill purges the page's sets, and the 1 GB array where its double hit took it in, as in B1.
+- A double hit that read 1 is answered at c+5, even if the bit is cleared before then.
+- A miss waiting for a walk is answered from that walk. If its second look after a refill is a double hit, that look is judged by the bit as it is at that look's c+3.
+
+In A0 and B1 bit 2 of ``CTRL`` reads 0 and a write to it has no effect. ``ID`` bits 7:4 read 2 in B2.
 
 Misses and walks
 ~~~~~~~~~~~~~~~~
@@ -574,6 +589,10 @@ Requests that meet
      - The reset drops the miss without a response, the sweep removes every entry, and ``STATUS.DOUBLE_HIT`` returns to 0. An AXI4-Lite reset alone does not change the bit, except that a write of 1 whose address and data were both taken before the AXI reset takes effect may or may not be carried out, and gets no response.
    * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit
      - A double hit whose setting falls in the ``axi_clk`` cycle in which the write is carried out may leave the bit set or clear. One whose setting falls earlier is cleared by the write, and one whose setting falls later sets the bit again.
+   * - B2: a write of ``CTRL.DOUBLE_HIT_OFF`` and a double hit
+     - The probe reads the bit in its cycle c+3. Lookups accepted before the ``axi_clk`` cycle of the write's last handshake see the old value, lookups accepted from the first cycle of ``axi_bvalid`` on see the new one, and lookups in between may see either.
+   * - B2: ``CTRL.DOUBLE_HIT_OFF`` set with a marked walk in flight
+     - The walk stays marked, answers its misses and purges at its refill as in B1. Only probes that read the bit after the write are answered from the arrays.
    * - A register write and a lookup
      - A write of ``CTX_BASE`` or ``HOST_ROOT`` takes effect for walks started after the write response; walks in flight keep the value they started with.
 
@@ -593,13 +612,13 @@ Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the 
    * - 0x000
      - ``ID``
      - RO
-     - 0x4D4D5500 + ``WALKERS`` (A0), 0x4D4D5510 + ``WALKERS`` (B1)
-     - Block identity; bits 3:0 give the number of walkers and bits 7:4 the stepping (0 for A0, 1 for B1)
+     - 0x4D4D5500 + ``WALKERS`` (A0), 0x4D4D5510 + ``WALKERS`` (B1), 0x4D4D5520 + ``WALKERS`` (B2)
+     - Block identity; bits 3:0 give the number of walkers and bits 7:4 the stepping (0 for A0, 1 for B1, 2 for B2)
    * - 0x004
      - ``CTRL``
      - RW
      - 0x1
-     - Bit 0 ``COUNT_EN``: counters count when set. Bit 1 ``COUNT_CLEAR``: writing 1 clears every counter; reads 0.
+     - Bit 0 ``COUNT_EN``: counters count when set. Bit 1 ``COUNT_CLEAR``: writing 1 clears every counter; reads 0. Bit 2 ``DOUBLE_HIT_OFF`` (B2 only, reset 0): double hits are answered as in A0 (see The B2 switch).
    * - 0x008
      - ``STATUS``
      - RW1C
