@@ -469,7 +469,7 @@ A successful walk writes its translation into the array of its page size. Each w
    * - 127:93
      - zero
 
-Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
+Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set in the array whose entry it returns and in no other array, a lookup with an illegal access type updates none, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
@@ -501,15 +501,15 @@ No double hit loops. Every miss that reaches the walk unit is answered by the wa
 The B2 switch
 ~~~~~~~~~~~~~
 
-B2 is B1 with one control bit, ``CTRL.DOUBLE_HIT_OFF`` (bit 2). It resets to 0, so a B2 block out of reset behaves exactly as B1. While the bit is 1, a double hit is answered as A0 answers it: the larger page is returned at c+5 with its own permission check, the pseudo-LRU bits of the hit are updated as for any hit, it counts in ``CNT_HIT``, and no walk is started, so no walk is marked and nothing is purged. ``STATUS.DOUBLE_HIT`` still records every double hit while the bit is 1, at the same cycles as in B1, so software can see that doubled pages exist while the rule is off. A lookup with an illegal access type is answered with fault 7 whatever the bit.
+B2 is B1 with one control bit, ``CTRL.DOUBLE_HIT_OFF`` (bit 2). It resets to 0, so a B2 block out of reset answers lookups exactly as B1 does, and only ``ID`` differs. While the bit is 1, a double hit is answered as A0 answers it: the larger page is returned at c+5 with its own permission check, the pseudo-LRU bits are updated as for any hit (see Lookup arrays), it counts in ``CNT_HIT``, and no walk is started, so no walk is marked and nothing is purged. A refill of the page written after such a probe does not change its answer. ``STATUS.DOUBLE_HIT`` still records every double hit while the bit is 1, at the same cycles as in B1, so software can see that doubled pages exist while the rule is off. A lookup with an illegal access type is answered with fault 7 whatever the bit.
 
-Each probe, a second look included, reads the bit once, in its own cycle c+3, and is handled from then on by the value that it read. A write of the bit is carried out in one ``clk`` cycle w of the ``axi_clk`` cycle in which the write is carried out, and the bit holds the new value from cycle w+1. A lookup accepted in cycle w-2 or later is judged by the new value, and one accepted earlier by the old. In terms of the AXI4-Lite port, every lookup accepted before the ``axi_clk`` cycle in which the later of the write's address and data handshakes takes place sees the old value, every lookup accepted in or after the first cycle of ``axi_bvalid`` sees the new one, and a lookup accepted in between may see either.
+Each probe, a second look included, reads the bit once, in its own cycle c+3, and is handled from then on by the value that it read. The bit takes a written value at the end of one ``clk`` cycle of the ``axi_clk`` cycle in which the write is carried out, which is the ``axi_clk`` cycle before the write response. With b the first ``clk`` cycle in which ``axi_bvalid`` is high for the write, the first probe of a lookup accepted in cycle b-5 or earlier reads the old value, that of a lookup accepted in b-3 or later reads the new one, and that of a lookup accepted in b-4 reads either. The lookups switch once, from the old value to the new one.
 
 A write of the bit changes nothing that is already under way:
 
 - A double hit that read 0 has been turned into a miss. It waits for or starts its walk and is answered from it, and a walk that it started stays marked. Setting the bit afterwards does not cancel the mark, so that walk's refill purges the page's sets, and the 1 GB array where its double hit took it in, as in B1.
 - A double hit that read 1 is answered at c+5, even if the bit is cleared before then.
-- A miss waiting for a walk is answered from that walk. If its second look after a refill is a double hit, that look is judged by the bit as it is at that look's c+3.
+- A lookup that is looked up again after a refill reads the bit anew at its second look, whose cycle is not seen at the ports. A lookup whose first probe came before a write of the bit and whose answer comes after it may therefore be answered by either value.
 
 In A0 and B1 bit 2 of ``CTRL`` reads 0 and a write to it has no effect. ``ID`` bits 7:4 read 2 in B2.
 
@@ -556,6 +556,8 @@ A lookup or walk ordered before an invalidation may still be in flight when the 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
+The rows marked B1 hold for B2 while ``CTRL.DOUBLE_HIT_OFF`` is 0. While it is 1, a double hit is a hit, as in A0.
+
 .. list-table::
    :header-rows: 1
 
@@ -590,9 +592,11 @@ Requests that meet
    * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit
      - A double hit whose setting falls in the ``axi_clk`` cycle in which the write is carried out may leave the bit set or clear. One whose setting falls earlier is cleared by the write, and one whose setting falls later sets the bit again.
    * - B2: a write of ``CTRL.DOUBLE_HIT_OFF`` and a double hit
-     - The probe reads the bit in its cycle c+3. Lookups accepted before the ``axi_clk`` cycle of the write's last handshake see the old value, lookups accepted from the first cycle of ``axi_bvalid`` on see the new one, and lookups in between may see either.
+     - The first probe of a lookup reads the bit in its cycle c+3. With b the first cycle of ``axi_bvalid`` for the write, lookups accepted in b-5 or earlier see the old value, lookups accepted in b-3 or later the new one, and a lookup accepted in b-4 either. A second look reads the bit anew (see The B2 switch).
    * - B2: ``CTRL.DOUBLE_HIT_OFF`` set with a marked walk in flight
-     - The walk stays marked, answers its misses and purges at its refill as in B1. Only probes that read the bit after the write are answered from the arrays.
+     - The walk stays marked, answers its misses and purges at its refill as in B1. Of the double hits of the page, those whose probe reads the bit after the write are answered at c+5 from the arrays, and the rest are handled as in B1.
+   * - B2: a read and a write of ``CTRL`` in the same ``axi_clk`` cycle
+     - Free: the read returns the old or the new value of the bit.
    * - A register write and a lookup
      - A write of ``CTX_BASE`` or ``HOST_ROOT`` takes effect for walks started after the write response; walks in flight keep the value they started with.
 
@@ -623,7 +627,7 @@ Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the 
      - ``STATUS``
      - RW1C
      - 0x0
-     - Bit 0 ``DOUBLE_HIT``: in A0 reads 0; in B1 a lookup hit in two or more page sizes (see Double hits in B1). Bit 1 ``INV_OVERFLOW``: the invalidation queue overflowed. Bit 2 ``WALK_ERROR``: a walk read returned an error. Bit 3 ``SWEEP`` (RO): the reset sweep is in progress. Writing 1 to bits 1 and 2, and in B1 to bit 0, clears them. A bit that is set by its event in the cycle of the clearing write stays set.
+     - Bit 0 ``DOUBLE_HIT``: in A0 reads 0; in B1 and B2 a lookup hit in two or more page sizes (see Double hits in B1). Bit 1 ``INV_OVERFLOW``: the invalidation queue overflowed. Bit 2 ``WALK_ERROR``: a walk read returned an error. Bit 3 ``SWEEP`` (RO): the reset sweep is in progress. Writing 1 to bits 1 and 2, and in B1 and B2 to bit 0, clears them. A bit that is set by its event in the cycle of the clearing write stays set.
    * - 0x010
      - ``CTX_BASE_LO``
      - RW
@@ -691,7 +695,7 @@ Each reset port passes through a two-flop synchronizer in its own domain, so a r
    * - Reset alone
      - Effect
    * - ``axi_aresetn``
-     - Drops the AXI4-Lite transaction in flight, without a response. Registers, counters, translations and walks are kept.
+     - Drops the AXI4-Lite transaction in flight, without a response. Registers, counters, translations and walks are kept. A write whose address and data were both taken before the reset takes effect may or may not be carried out, and a read after the reset shows which.
    * - ``rst_n``
      - Returns the registers to their reset values, clears the counters and ``fill_out_valid``, aborts walks and drops queued misses and invalidations without responses, then sweeps every entry of the twelve SRAMs and the 1 GB array invalid, which takes 256 cycles. ``STATUS.SWEEP`` is set during the sweep.
 
