@@ -56,7 +56,7 @@ $(BUILD)/3_scan.odb: $(BUILD)/2_grid.odb $(call stamp,scan,flow/scan_swap.tcl $(
 $(BUILD)/4_chains.odb: $(BUILD)/3_scan.odb $(call stamp,chains,flow/scan_chains.tcl $(FLOW_SETUP))
 	$(call run,$(LAYOUT) flow/scan_chains.tcl,4_chains)
 
-$(BUILD)/5_place.odb: $(BUILD)/4_chains.odb $(call stamp,place,flow/place.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
+$(BUILD)/5_place.odb: $(BUILD)/4_chains.odb $(call stamp,place,flow/place.tcl flow/spares.tcl $(STAGE_CHECKS) $(FLOW_SETUP))
 	$(call run,$(LAYOUT) flow/place.tcl,5_place)
 	@cat $(BUILD)/reports/5_place_summary.txt
 	@grep -h "$(ROUTING_ESTIMATE_SUMMARY)" $(LOGS)/5_place.log
@@ -213,6 +213,7 @@ clean-flow:
 	rm -rf $(BUILD)
 include model/model.mk
 include eco/b1.mk
+include eco/b2.mk
 include eco/eco.mk
 
 # B1 HAND-OFF VIEWS

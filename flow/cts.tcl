@@ -132,6 +132,11 @@ puts "$trunks trunk nets take the double-spacing rule"
 
 source flow/scan_order.tcl
 
+# SPARE FLOPS
+# They are sinks of the tree and reordered in their chains now, and are held
+# from here on like the other spares.
+set_dont_touch [get_cells spare_*_ff_*]
+
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the mean arrival at the port registers.
 set ::clock_tree_built 1

@@ -4,6 +4,7 @@ stage_hook place_start
 
 # GLOBAL PLACEMENT
 global_placement -timing_driven -incremental -density $place_density -skip_io
+source flow/spares.tcl
 
 # REPAIR
 estimate_parasitics -placement

@@ -5,24 +5,6 @@ open_stage 3_scan
 # A placement without timing gives the flop places by which the chains are cut.
 global_placement -density $place_density -skip_io
 
-# CLOCK DOMAINS
-# The clock port that reaches a pin, through clock gates, buffers and inverters.
-proc clock_port {net} {
-  while {[llength [$net getBTerms]] == 0} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} { return "" }
-    set inst [$driver getInst]
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-      set net [[$inst findITerm CLK] getNet]
-    } else {
-      set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
-      if {[llength $inputs] != 1} { return "" }
-      set net [[lindex $inputs 0] getNet]
-    }
-  }
-  [lindex [$net getBTerms] 0] getName
-}
-
 # Flops whose D pin a net reaches through buffers and inverters.
 proc flops_behind {net} {
   set found {}

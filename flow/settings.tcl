@@ -48,3 +48,28 @@ set scan_chains 8
 
 # PLACEMENT
 set place_density 0.62
+
+# SPARES
+# Clusters on a spare_pitch grid, sampled every spare_grid um, with no point
+# of the standard-cell area farther than spare_reach from one. Each unit
+# holds the gates below, with the tie level of their inputs, and one scan flop.
+set spare_pitch 44.0
+set spare_reach 24.0
+set spare_grid 2.0
+set spare_share 0.012
+set spare_unit {
+  {inv INVx2_ASAP7_75t_R low}
+  {inv INVx2_ASAP7_75t_R low}
+  {nand2 NAND2x1_ASAP7_75t_R high}
+  {nor2 NOR2x1_ASAP7_75t_R low}
+  {aoi21 AOI21x1_ASAP7_75t_R low}
+  {oai21 OAI21x1_ASAP7_75t_R high}
+  {aoi22 AOI22x1_ASAP7_75t_R low}
+  {xor2 XOR2x1_ASAP7_75t_R low}
+  {buf BUFx2_ASAP7_75t_R low}
+  {delay HB2xp67_ASAP7_75t_R low}
+}
+
+# METAL-ONLY ECO
+# Changed nets are routed no higher than this, so the masks above it stay.
+set eco_top_layer M5

@@ -73,6 +73,23 @@ proc remove_idle_ties {} {
   }
 }
 
+# The clock port that reaches a pin, through clock gates, buffers and inverters.
+proc clock_port {net} {
+  while {[llength [$net getBTerms]] == 0} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} { return "" }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set net [[$inst findITerm CLK] getNet]
+    } else {
+      set inputs [lmap pin [$inst getITerms] { if {[$pin isInputSignal]} { set pin } else continue }]
+      if {[llength $inputs] != 1} { return "" }
+      set net [[lindex $inputs 0] getNet]
+    }
+  }
+  [lindex [$net getBTerms] 0] getName
+}
+
 proc save_stage {name} {
   write_db $::build/$name.odb
 }

@@ -9,11 +9,11 @@ expect_fail = mkdir -p $(CHECK_LOGS) && ! $(1) > $(CHECK_LOGS)/$(2).log 2>&1 \
   && grep -q $(3) $(CHECK_LOGS)/$(2).log && grep -q $(4) $(CHECK_LOGS)/$(2).log \
   && echo "$(2): fails as it must" || { cat $(CHECK_LOGS)/$(2).log; exit 1; }
 
-.PHONY: checks checks-bad check-scan check-xstate check-targets check-scan-bad check-xstate-bad check-targets-bad
+.PHONY: checks checks-bad check-scan check-xstate check-targets check-scan-bad check-xstate-bad check-targets-bad check-spares-bad
 
 checks: check-scan check-xstate check-targets
 
-checks-bad: check-scan-bad check-xstate-bad check-targets-bad
+checks-bad: check-scan-bad check-xstate-bad check-targets-bad check-spares-bad
 
 check-scan: $(CHECK_NETLIST)
 	scripts/check_scan_shift $(CHECK_NETLIST)
@@ -33,3 +33,7 @@ check-xstate-bad:
 
 check-targets-bad:
 	$(call expect_fail,scripts/check_targets tests/cases/targets_bad/placed.def --floorplan-log tests/cases/targets_bad/floorplan.txt,targets_bad,'^FAIL starting utilization 25','^FAIL SLVT 50')
+
+# One cluster that lacks most kinds and reaches a tenth of the rows.
+check-spares-bad:
+	$(call expect_fail,scripts/check_targets tests/cases/spares_bad/placed.def --floorplan-log tests/cases/targets_bad/floorplan.txt,spares_bad,'^FAIL spare reach','^FAIL spare mix')
