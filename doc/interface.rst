@@ -503,7 +503,7 @@ The B2 switch
 
 B2 is B1 with one control bit, ``CTRL.DOUBLE_HIT_OFF`` (bit 2). It resets to 0, so a B2 block out of reset answers lookups exactly as B1 does, and only ``ID`` differs. While the bit is 1, a double hit is answered as A0 answers it: the larger page is returned at c+5 with its own permission check, the pseudo-LRU bits are updated as for any hit (see Lookup arrays), it counts in ``CNT_HIT``, and no walk is started, so no walk is marked and nothing is purged. A refill of the page written after such a probe does not change its answer. ``STATUS.DOUBLE_HIT`` still records every double hit while the bit is 1, at the same cycles as in B1, so software can see that doubled pages exist while the rule is off. A lookup with an illegal access type is answered with fault 7 whatever the bit.
 
-Each probe, a second look included, reads the bit once, in its own cycle c+3, and is handled from then on by the value that it read. The bit takes a written value at the end of one ``clk`` cycle of the ``axi_clk`` cycle in which the write is carried out, which is the ``axi_clk`` cycle before the write response. With b the first ``clk`` cycle in which ``axi_bvalid`` is high for the write, the first probe of a lookup accepted in cycle b-5 or earlier reads the old value, that of a lookup accepted in b-3 or later reads the new one, and that of a lookup accepted in b-4 reads either. The lookups switch once, from the old value to the new one.
+Each probe, a second look included, reads the bit once, in its own cycle c+3, and is handled from then on by the value that it read. The bit takes a written value at the end of the ``clk`` cycle two cycles before the first cycle of the write response. With b the first ``clk`` cycle in which ``axi_bvalid`` is high for the write, the first probe of a lookup accepted in cycle b-5 or earlier reads the old value, and that of a lookup accepted in b-4 or later reads the new one.
 
 A write of the bit changes nothing that is already under way:
 
@@ -592,7 +592,7 @@ The rows marked B1 hold for B2 while ``CTRL.DOUBLE_HIT_OFF`` is 0. While it is 1
    * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit
      - A double hit whose setting falls in the ``axi_clk`` cycle in which the write is carried out may leave the bit set or clear. One whose setting falls earlier is cleared by the write, and one whose setting falls later sets the bit again.
    * - B2: a write of ``CTRL.DOUBLE_HIT_OFF`` and a double hit
-     - The first probe of a lookup reads the bit in its cycle c+3. With b the first cycle of ``axi_bvalid`` for the write, lookups accepted in b-5 or earlier see the old value, lookups accepted in b-3 or later the new one, and a lookup accepted in b-4 either. A second look reads the bit anew (see The B2 switch).
+     - The first probe of a lookup reads the bit in its cycle c+3. With b the first cycle of ``axi_bvalid`` for the write, lookups accepted in b-5 or earlier see the old value and lookups accepted in b-4 or later the new one. A second look reads the bit anew (see The B2 switch).
    * - B2: ``CTRL.DOUBLE_HIT_OFF`` set with a marked walk in flight
      - The walk stays marked, answers its misses and purges at its refill as in B1. Of the double hits of the page, those whose probe reads the bit after the write are answered at c+5 from the arrays, and the rest are handled as in B1.
    * - B2: a read and a write of ``CTRL`` in the same ``axi_clk`` cycle
