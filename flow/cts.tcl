@@ -46,6 +46,10 @@ set clock_slew 40
 set clock_skew 30
 set tree_options {}
 stage_hook cts_tree
+
+# The tree builder cannot hang a dont_touch flop on a leaf, so the spare
+# flops are free while it runs and while the chains are reordered.
+unset_dont_touch [get_cells spare_*_ff_*]
 clock_tree_synthesis \
   -root_buf BUFx24_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} \
@@ -133,8 +137,7 @@ puts "$trunks trunk nets take the double-spacing rule"
 source flow/scan_order.tcl
 
 # SPARE FLOPS
-# They are sinks of the tree and reordered in their chains now, and are held
-# from here on like the other spares.
+# Sinks of the tree and reordered in their chains, they are held again.
 set_dont_touch [get_cells spare_*_ff_*]
 
 # CONSTRAINTS AFTER THE TREE

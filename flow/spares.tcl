@@ -295,9 +295,9 @@ foreach site $sites count $units {
 }
 global_connect
 
-# Timing repair and resizing leave the gates, ties and tie nets alone. The
-# flops stay free until the clock tree has taken them as sinks.
-set_dont_touch [get_cells [lmap inst $spares { $inst getName }]]
+# Timing repair and resizing leave every spare and the tie nets alone. The
+# clock-tree stage frees the flops while it builds the tree.
+set_dont_touch [get_cells [lmap inst [concat $spares $spare_flops] { $inst getName }]]
 set_dont_touch [get_nets spare_*_low]
 set_dont_touch [get_nets spare_*_high]
 puts [format "spare cells: %d gates and ties, %d flops (%d on axi_clk), %d clusters, spares on chains {%s}" \
