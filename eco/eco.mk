@@ -41,7 +41,7 @@ $(B1)/patch.txt: $(B1)/synth/$(TOP).v $(B1_START) \
 b1-eco: $(B1)/9_final.odb
 
 $(B1)/9_final.odb: $(B1)/patch.txt $(B1_START) \
-  $(call b1_stamp,eco,flow/eco.tcl $(FLOW_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl))
+  $(call b1_stamp,eco,flow/eco.tcl flow/eco_common.tcl $(FLOW_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl))
 	$(call b1_run,FLOW_BUILD=$(B1) FLOW_CORNERS="slow typical fast" ECO_START=$(B1_FROM)/9_final.odb \
 	  ECO_SPEF=$(B1_FROM)/9_final.spef ECO_PATCH=$(B1)/patch.txt $(LAYOUT) flow/eco.tcl,eco)
 	@cat $(B1)/reports/eco_summary.txt

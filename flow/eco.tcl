@@ -6,27 +6,7 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set reports $build/reports
 set units [$block getDbUnitsPerMicron]
-
-# Worst setup slack at the slow corner and worst hold slack at the fast one, in ps.
-proc corner_slack {corner delay} {
-  with_output_to_variable text {
-    report_checks -path_delay $delay -corner $corner -format end -group_path_count 1 -digits 1
-  }
-  set worst ""
-  foreach line [split $text \n] {
-    if {[regexp {\s(-?[0-9.]+) \((MET|VIOLATED)\)$} $line -> slack]} {
-      if {$worst eq "" || $slack < $worst} { set worst $slack }
-    }
-  }
-  if {$worst eq ""} { error "no $delay path at the $corner corner" }
-  return $worst
-}
-
-proc read_parasitics {spef} {
-  foreach corner $::corners {
-    read_spef -corner $corner $spef
-  }
-}
+source flow/eco_common.tcl
 
 # TIMING BEFORE
 read_parasitics $::env(ECO_SPEF)
@@ -40,10 +20,10 @@ foreach inst [$block getInsts] {
 
 # CHAIN LENGTHS
 # A chain runs from scan_in through scan inputs and lockup latches. Repair
-# buffers on a chain net are followed.
+# buffers and inverter pairs on a chain net are followed.
 proc chain_step {net} {
   set nets [list $net]
-  foreach depth {0 1 2 3 4} {
+  foreach depth {0 1 2 3 4 5 6 7 8 9} {
     set further {}
     foreach net $nets {
       foreach pin [$net getITerms] {
@@ -52,7 +32,7 @@ proc chain_step {net} {
         set role [[$pin getMTerm] getName]
         if {$role eq "SI" && [string match SDFH* $master]} { return [list 1 [[$inst findITerm QN] getNet]] }
         if {$role eq "D" && [string match DLL* $master]} { return [list 0 [[$inst findITerm Q] getNet]] }
-        if {[regexp {^(BUF|HB)} $master] && [$pin isInputSignal]} {
+        if {[regexp {^(BUF|HB|INV)} $master] && [$pin isInputSignal]} {
           foreach other [$inst getITerms] {
             if {[$other isOutputSignal] && [$other getNet] ne "NULL"} { lappend further [$other getNet] }
           }
@@ -92,16 +72,6 @@ set new_insts {}
 set new_flops {}
 proc note_net {net} {
   if {$net ne "NULL"} { dict set ::changed_nets [$net getName] 1 }
-}
-proc find_inst {name} {
-  set inst [$::block findInst $name]
-  if {$inst eq "NULL"} { error "the patch names an instance that the layout lacks: $name" }
-  return $inst
-}
-proc find_net {name} {
-  set net [$::block findNet $name]
-  if {$net eq "NULL"} { error "the patch names a net that the layout lacks: $name" }
-  return $net
 }
 
 set channel [open $::env(ECO_PATCH)]
@@ -405,20 +375,10 @@ detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -
 stage_hook eco_route_end
 
 # TIMING AFTER ROUTING
-proc extract_and_read {spef} {
-  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
-  write_spef $spef
-  read_parasitics $spef
-}
 extract_and_read $build/eco_routed.spef
 set routed [list [corner_slack slow max] [corner_slack fast min]]
 puts "after routing: setup [lindex $routed 0] ps at slow, hold [lindex $routed 1] ps at fast"
 
-# Pins over their slew or load limit, at any corner.
-proc limit_violations {} {
-  with_output_to_variable text { report_check_types -max_slew -max_capacitance -violators }
-  regexp -all {VIOLATED} $text
-}
 set limits_routed [limit_violations]
 puts "after routing: $limits_routed pins over their slew or load limit"
 
