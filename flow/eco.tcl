@@ -383,13 +383,17 @@ set limits_routed [limit_violations]
 puts "after routing: $limits_routed pins over their slew or load limit"
 
 # REPAIR OF THE CHANGED NETS
-# A setup miss, hold under the flow's margin, or a slew or load over its
-# limit is repaired on the changed nets and the new cells alone: every other
-# net and cell is held as it is while the repair runs. A new cell often
-# hangs on a long A0 net, so its input slew is the first to go.
+# Setup under setup_margin, hold under the flow's margin, or a slew or load
+# over its limit is repaired on the changed nets, the new cells and the A0 cells that
+# drive a changed net: every other net and cell is held as it is while the
+# repair runs. A new cell often hangs on a long A0 net, so its input slew is
+# the first to go, and its A0 driver may have to grow. Slew and load are
+# repaired with a margin, since the repair sees estimated wires and the check
+# after it extracted ones.
 set repaired {}
 set hold_margin 5
-if {[lindex $routed 0] < 0 || [lindex $routed 1] < $hold_margin || $limits_routed > 0} {
+set setup_margin 50
+if {[lindex $routed 0] < $setup_margin || [lindex $routed 1] < $hold_margin || $limits_routed > 0} {
   global_route -start_incremental
   set held {}
   foreach net [$block getNets] {
@@ -399,24 +403,40 @@ if {[lindex $routed 0] < 0 || [lindex $routed 1] < $hold_margin || $limits_route
   }
   foreach inst [$block getInsts] {
     if {[lsearch -exact $new_insts $inst] >= 0 || [$inst isDoNotTouch]} continue
+    set drives_changed 0
+    foreach pin [$inst getITerms] {
+      if {[$pin isOutputSignal] && [$pin getNet] ne "NULL" && [dict exists $changed_nets [[$pin getNet] getName]]} {
+        set drives_changed 1
+      }
+    }
+    if {$drives_changed} continue
     $inst setDoNotTouch 1
     lappend held $inst
   }
   set known {}
-  foreach inst [$block getInsts] { dict set known [$inst getName] 1 }
-  if {$limits_routed > 0} { repair_design }
-  if {[lindex $routed 0] < 0} { repair_timing -setup -skip_cell_moves }
+  foreach inst [$block getInsts] { dict set known [$inst getName] [[$inst getMaster] getName] }
+  if {$limits_routed > 0} { repair_design -slew_margin 10 -cap_margin 10 }
+  if {[lindex $routed 0] < $setup_margin} { repair_timing -setup -setup_margin $setup_margin -skip_cell_moves }
   if {[lindex $routed 1] < $hold_margin} { repair_timing -hold -hold_margin $hold_margin -skip_cell_moves }
   foreach item $held { $item setDoNotTouch 0 }
+  set resized_insts {}
   foreach inst [$block getInsts] {
-    if {[dict exists $known [$inst getName]]} continue
+    if {[dict exists $known [$inst getName]]} {
+      if {[dict get $known [$inst getName]] ne [[$inst getMaster] getName]} {
+        lappend resized_insts $inst
+        foreach pin [$inst getITerms] { note_net [$pin getNet] }
+      }
+      continue
+    }
     lappend new_insts $inst
     lappend repaired [$inst getName]
     foreach pin [$inst getITerms] { note_net [$pin getNet] }
   }
+
+  # A resized A0 cell is legalized with the new ones.
   set statuses {}
   foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_insts $inst] >= 0 || ![$inst isPlaced]} continue
+    if {[lsearch -exact $new_insts $inst] >= 0 || [lsearch -exact $resized_insts $inst] >= 0 || ![$inst isPlaced]} continue
     dict set statuses [$inst getName] [$inst getPlacementStatus]
     $inst setPlacementStatus LOCKED
   }
