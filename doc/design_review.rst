@@ -173,8 +173,8 @@ The plan was reviewed against the statement of work before any design work, by w
      - The marked refill's way (holding way or pseudo-LRU victim) and which pseudo-LRU bits it updates were not given.
      - minor
      - A marked refill writes the pseudo-LRU victim of its size, and only the bits of the set or 1 GB tree that receives the translation change.
-     - ``+test=b1_walks`` (faulting marked walks leave the bits alone)
-     - passes on the B1 RTL; the bits of the sets that do not receive the translation have no directed case
+     - ``+test=b1_walks`` (faulting marked walks leave the bits alone), ``+test=b1_replacement`` (the 1 GB tree after a marked refill that does not take in 1 GB, with a 64 KB and a 1 GB translation)
+     - passes on the B1 RTL; the bits of an SRAM set that a marked refill empties cannot be seen at the ports, because an empty set fills in the same order whatever its bits
    * - 28
      - Two rows of A0's table (a probe that read earlier is looked up again and hits; every miss is answered by its walk) were no longer true in B1.
      - minor
@@ -185,8 +185,8 @@ The plan was reviewed against the statement of work before any design work, by w
      - Which refills count as a refill of the lookup's page, whether a second look that finds two sizes is a double hit, and what a second look sees during a sweep were not defined.
      - minor
      - A refill of its page is one whose translation maps the lookup's address; any probe, second looks included, that hits two sizes is a double hit; a second look between the slots of a context or all invalidation may see any mix of cleared and uncleared sets.
-     - ``+test=b1_walks``
-     - passes on the B1 RTL; a second look that finds two sizes again has no directed case
+     - ``+test=b1_walks``, ``+test=b1_second_look`` (a second look that finds three sizes starts its own walk and sets ``STATUS.DOUBLE_HIT`` again), ``+test=b1_two_ways`` (two ways of one array with another size)
+     - passes on the B1 RTL; each case fails on a copy of the B1 RTL broken for it
    * - 30
      - Held: a double hit meeting a refill of its own page or of another page in its sets, before and after its probe.
      - held
@@ -245,8 +245,8 @@ The plan was reviewed against the statement of work before any design work, by w
      - The boundary between lookups that may still hit a cleared 1 GB entry and lookups that cannot was given against the slot, which no port shows.
      - moderate
      - It is given against the cycle r of the walk's first answer: a lookup accepted in r-6 or later cannot hit.
-     - no directed case sweeps a lookup across r-7 and r-6
-     - not run
+     - ``+test=b1_giga_clear`` (a 1 GB page of another context looked up from r-10 to r-3)
+     - passes on the B1 RTL; fails on a copy that empties the array a cycle late
    * - 40
      - An invalidation arriving just before the marked slot decides whether the walk writes, and now also whether the whole 1 GB array is emptied.
      - minor
@@ -257,5 +257,5 @@ The plan was reviewed against the statement of work before any design work, by w
      - "As by an invalidate-all" could be read to clear the caches and the flag for large guest pages on small host pages as well, which would be unsafe for the flag.
      - minor
      - The specification lists what the clear leaves alone: both caches, the flag, ``CNT_INV`` and ``STATUS.INV_OVERFLOW``. The clear drives only the 1 GB array's invalidate-all input.
-     - none directed
-     - not run
+     - ``+test=b1_giga_clear`` (walk cache and guest-to-host cache by the walk's read count, the flag by the next address invalidation's 512 slots, ``CNT_INV`` and ``STATUS.INV_OVERFLOW``)
+     - passes on the B1 RTL; fails on a copy broken for each item
