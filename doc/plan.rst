@@ -718,6 +718,24 @@ For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and 
 
 The RTL change is the patch eco/b1_rtl.patch, and the bench's is eco/b1_tb.patch; ``make b1-sources`` applies both to a copy, so rtl/ and tb/ stay A0's and make still rebuilds A0. The ECO itself is a script on A0's routed database (eco/eco.mk). It synthesizes the patched copy as A0 is synthesized, and ``scripts/eco_patch`` matches the B1 netlist against A0's routed one by simulation at the registers, ports and macro pins, so that only logic with no counterpart in A0 is added and the rest is reused. ``flow/eco.tcl`` then places the new cells beside what they connect to with every other cell locked, puts each new flop on an existing clock leaf next to it and into the nearest scan chain, and routes only the changed nets.
 
+Spare cells
+-----------
+
+The block ships in 64 copies, so a fix after tape-out should cost metal masks only. The base carries a fabric of spare cells for that, sized from the changes that it must absorb:
+
+- B2, one control bit that turns the B1 rule off: one flop on ``clk`` with its write enable, reset and read-back, a gate on the c+3 drop and the changed ``ID`` constant, about ten gates in the west strip and at the channel mouths.
+- A fix of about 40 gates and 4 flops anywhere in the standard-cell area, placed within about 50 um of its logic, so that its wires stay short enough for the routing layers that a metal fix may change.
+
+The fabric is built from units. A unit holds two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AOI22x1``, an ``XOR2x1``, a ``BUFx2``, an ``HB2xp67`` delay cell and one ``SDFHx1`` scan flop, all in RVT. The kit has no mux cell, so a mux is an ``AOI22`` with an inverter. The buffer and the delay cell serve slew and hold repair on the changed nets, since a metal fix cannot add a cell. Each cluster holds one unit and a ``TIELO`` and a ``TIEHI`` cell, whose nets hold every spare input, and what is left of 1.2% of the placed cells goes in whole units to the clusters with the most placed cells around them.
+
+Clusters are placed by ``flow/spares.tcl`` after the timing-driven global placement. It samples the rows every 2 um, less the macros and their halos, lays sites on a 44 um grid, moves each site to the centre of the points that it serves (three rounds, each site then put on its nearest point) and adds a site at the farthest point until no point is more than 24 um from a site. A site at that pitch reaches about 24 um, so the standard-cell area needs 33 clusters, two for each channel between the macros and the rest in the strips. Every spare is named ``spare_NN_KIND_K`` (``spare_NN_tielo`` and ``spare_NN_tiehi`` for the ties), so the ECO and the checks find them by name. A cluster that lands in the fill stage's region joins its placement group, since the legalizer keeps all other cells out of it.
+
+Spare flops follow the register count of each clock: 90 of the 10,732 functional registers are on ``axi_clk``, which gives one spare on that tree, in the cluster nearest the AXI4-Lite logic, and the others on ``clk``. Each spare flop's ``CLK`` is on its clock port's net before the tree is built, so the tree builder takes it as a sink like any other flop, and it joins the scan chain after the nearest register of its clock whose scan output feeds another register, in the chain with the fewest spares so far. The chains stay within 0.15% of each other.
+
+Spare inputs are on the tie nets and their outputs are open. The gates, ties and tie nets are ``dont_touch`` from their insertion and the flops from the chain reordering after the tree, so no repair resizes, buffers or removes them.
+
+With the fabric, A0 has 473 spares among 45,929 placed cells (1.03%): 37 units in 33 clusters, four clusters holding two. No point of the rows is more than 24.8 um from a cluster centre, as placed. ``scripts/check_targets`` reports count, mix, flop clocks and reach on the placed and the routed DEF, and fails on a cluster short of a kind, a share outside 0.8% to 1.5% or a point farther than 25 um (``runs/spare_fabric.rst``).
+
 Estimates and the runs that replace them
 ----------------------------------------
 

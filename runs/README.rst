@@ -219,6 +219,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,654 um2, 54.3%; 144 cells added, 0 moved
+   * - `spare_fabric <spare_fabric.rst>`_
+     - 6c98407 (A0)
+     - sign-off, A0 with the spare fabric, PASS
+     - +122.0
+     - 0
+     - +5.1
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,634 um2, 54.2%; 473 spares in 45,767 placed cells
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
