@@ -21,7 +21,9 @@ b1_rtl = $$(python3 -c 'import json; print(" ".join(json.load(open("$(B1)/design
 # SYNTHESIS
 b1-synth: $(B1)/synth/$(TOP).v
 
-$(B1)/synth/$(TOP).v: $(B1)/design.json $(call b1_stamp,synth,$(SDC) tools/synth.tcl)
+# The copy is made first, but only the RTL and its patches decide whether
+# synthesis is redone, so a change of the bench alone leaves the layout alone.
+$(B1)/synth/$(TOP).v: $(call b1_stamp,synth,$(SDC) tools/synth.tcl $(RTL) $(filter %_rtl.patch,$(B1_PATCHES))) | $(B1)/design.json
 	$(call b1_run,SYNTH_TOP=$(TOP) SYNTH_RTL="$(b1_rtl)" SYNTH_SDC=constraints/mmu_func.sdc SYNTH_OUT=$(B1)/synth $(SYNTH),synth)
 	@grep -h "$(SYNTH_SUMMARY)" $(B1_LOGS)/synth.log
 
