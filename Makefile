@@ -215,6 +215,7 @@ include model/model.mk
 include eco/b1.mk
 include eco/b2.mk
 include eco/eco.mk
+include eco/b2_eco.mk
 
 # B1 HAND-OFF VIEWS
 # As make views builds them for A0, from the B1 layout.
