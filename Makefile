@@ -173,14 +173,15 @@ check-power-sources-bad:
 	$(call expect_fail,scripts/power_sources --check tests/cases/power_sources_bad/mmu.toml tests/cases/power_sources_bad/layout.def,power_sources_bad,'do not match','^VDD: ')
 
 # SIGN-OFF
-# Both steppings: A0 from the sources, and B1 as the ECO on A0's routed
-# layout, whose stage and run go beside A0's run. A0's layout is made first
-# in a make of its own, because the B1 stamps hash A0's routed files, and a
-# make that read them before they existed would redo the ECO for B1's views.
-# Each level's whole run is followed by every project check on it, each run
-# even when an earlier one fails. The checks take the layout as it is, so a source edited during the
-# run rebuilds nothing under them.
-SIGNOFF_JOBS ?= $(THREADS)
+# Three steppings: A0 from the sources, B1 as the ECO on A0's routed layout
+# and B2 as the metal-only ECO on B1's. The layouts are made first, each in
+# a make of its own, because a later stepping's stamps hash the earlier
+# one's routed files, and a make that read them before they existed would
+# redo the ECO for the views. The three runs then go side by side, each
+# followed by every project check on its level, each run even when an
+# earlier one fails. The checks take the layout as it is, so a source edited
+# during the run rebuilds nothing under them.
+SIGNOFF_JOBS ?= 5
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
 SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 
@@ -189,8 +190,10 @@ SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
-	$(MAKE) --no-print-directory -k -j 2 signoff-a0 signoff-b1 || status=1; \
-	$(MAKE) --no-print-directory b1-views || status=1; \
+	$(MAKE) --no-print-directory b1-gds || status=1; \
+	$(MAKE) --no-print-directory b2-gds || status=1; \
+	$(MAKE) --no-print-directory -k -j 3 signoff-a0 signoff-b1 signoff-b2 || status=1; \
+	$(MAKE) --no-print-directory b1-views b2-views || status=1; \
 	exit $$status
 
 signoff-a0: $(BUILD)/9_final.gds $(BUILD)/9_final.v views

@@ -41,14 +41,31 @@ $(B2)/patch.txt: $(B2)/patch_cells.txt $(call b2_stamp,spare_map,scripts/spare_m
 	@tail -n 20 $(B2)/reports/spares.txt
 
 # LAYOUT
+# Three sessions: the patch on B1's routed database, the changed nets routed
+# with every other net held as special wiring, and the spliced layout timed
+# and written out.
 b2-eco: $(B2)/9_final.odb
 
+# The layers that the change must leave as B1 has them, as signoff/mmu-b2.toml
+# freezes them.
+B2_HELD_LAYERS = V7 M8 V8 M9
+
+ECO_METAL_SCRIPTS = flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/eco_common.tcl \
+  flow/kit_lefs.tcl scripts/hold_wiring
+
 $(B2)/9_final.odb: $(B2)/patch.txt $(B2_START) \
-  $(call b2_stamp,eco,flow/eco_metal.tcl flow/eco_common.tcl $(FLOW_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl))
+  $(call b2_stamp,eco,$(ECO_METAL_SCRIPTS) $(FLOW_SETUP) $(wildcard $(LAYOUT_HOOKS)/eco_*.tcl))
 	$(call b2_run,FLOW_BUILD=$(B2) FLOW_CORNERS="slow typical fast" ECO_START=$(B2_FROM)/9_final.odb \
 	  ECO_SPEF=$(B2_FROM)/9_final.spef ECO_PATCH=$(B2)/patch.txt $(LAYOUT) flow/eco_metal.tcl,eco)
+	$(call b2_run,python3 scripts/hold_wiring freeze $(B2)/eco_patched.def --changed $(B2)/eco_changed_nets.txt \
+	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef -o $(B2)/eco_held.def,eco_hold)
+	$(call b2_run,FLOW_BUILD=$(B2) $(LAYOUT) flow/eco_metal_route.tcl,eco_route)
+	$(call b2_run,python3 scripts/hold_wiring splice $(B2)/eco_patched.def $(B2)/eco_routed_held.def \
+	  --changed $(B2)/eco_changed_nets.txt -o $(B2)/eco_spliced.def,eco_splice)
+	$(call b2_run,FLOW_BUILD=$(B2) FLOW_CORNERS="slow typical fast" $(LAYOUT) flow/eco_metal_finish.tcl,eco_finish)
 	@cat $(B2)/reports/eco_summary.txt
-	python3 scripts/layer_changes $(B2_FROM)/9_final.def $(B2)/9_final.def | tee $(B2)/reports/layer_changes.txt
+	python3 scripts/layer_changes $(B2_FROM)/9_final.def $(B2)/9_final.def --hold $(B2_HELD_LAYERS) > $(B2)/reports/layer_changes.txt; \
+	  status=$$?; cat $(B2)/reports/layer_changes.txt; exit $$status
 
 $(B2)/9_final.def $(B2)/9_final.v $(B2)/9_final.spef: $(B2)/9_final.odb
 	@true
@@ -73,6 +90,8 @@ signoff-b2: $(B2)/9_final.gds $(B2)/9_final.v
 	signoff run signoff/$(TOP)-b2.toml -D build=$(B2) -D b1=$(B2_FROM) -j $(SIGNOFF_JOBS) --out $(B2)/signoff --record || status=1; \
 	scripts/power_sources --check signoff/$(TOP)-b2.toml $(B2)/9_final.def || status=1; \
 	scripts/check_scan_shift $(B2)/9_final.v --build $(B2_CHECK_LOGS)/scan || status=1; \
+	scripts/check_xstate --netlist $(B2)/9_final.v $(foreach patch,$(filter %_rtl.patch,$(B2_PATCHES)),--patch $(patch)) \
+	  --build $(B2_CHECK_LOGS)/xstate || status=1; \
 	scripts/check_targets $(B2)/9_final.def --floorplan-log $(BUILD)/logs/1_floorplan.log || status=1; \
 	scripts/check_frozen_grid $(B2_FROM)/9_final.def $(B2)/9_final.def || status=1; \
 	exit $$status

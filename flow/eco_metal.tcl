@@ -80,83 +80,30 @@ foreach name [dict keys $changed_nets] {
 }
 puts "patch: [dict size $changed_nets] nets changed, spares used [dict size $spares_used] kinds"
 
-# ROUTING OF THE CHANGED NETS
-# Only the changed nets lose their wires. Their global routes stay on M2 to
-# eco_top_layer, which the detailed router follows, so that the layers above
-# keep their masks. The detailed router still gets every layer, since it
-# checks the access to every pin, those on M6 and M7 included.
-set_routing_layers -signal M2-$eco_top_layer -clock $clock_layers
-global_route -start_incremental
+# HELD WIRING
+# The router moves neighbours and takes changed nets onto any layer it may
+# use, so the changed nets are routed in a session of their own, in which
+# every other net is special wiring that no router touches. This session
+# writes the patched layout without the changed nets' wires, the list of
+# those nets and the cells as they stand, for the routing and finishing
+# sessions.
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
 }
-global_route -end_incremental
-detailed_route -output_drc $reports/eco_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
-stage_hook eco_route_end
-global_connect
-set antennas [check_antennas -report_file $reports/eco_antennas.rpt]
+write_def $build/eco_patched.def
 
-# RESULTS
-foreach net [$block getNets] {
-  if {[$block findInst [$net getName]] ne "NULL"} {
-    $net rename "[$net getName]_out"
-  }
+set channel [open $build/eco_changed_nets.txt w]
+foreach name [lsort [dict keys $changed_nets]] {
+  if {[$block findNet $name] ne "NULL"} { puts $channel $name }
 }
-save_stage 9_final
-write_def $build/9_final.def
-write_verilog $build/9_final.v
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $build/9_final.spef
-read_parasitics $build/9_final.spef
-set after [list [corner_slack slow max] [corner_slack fast min]]
-set limits_after [limit_violations]
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/eco_setup.rpt
-report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
+close $channel
 
-# FIGURES
-# Every cell of the start, fill and taps included, against the result.
-set added 0
-set resized 0
-set moved 0
-set kept {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  dict set kept $name 1
-  if {![dict exists $cells_before $name]} {
-    incr added
-    continue
-  }
-  lassign [dict get $cells_before $name] master x y orient
-  if {$master ne [[$inst getMaster] getName]} { incr resized }
-  if {[list $x $y $orient] ne [list {*}[$inst getLocation] [$inst getOrient]]} { incr moved }
-}
-set removed 0
-foreach name [dict keys $cells_before] {
-  if {![dict exists $kept $name]} { incr removed }
-}
-set summary [dict create \
-  cells_added $added \
-  cells_removed $removed \
-  cells_resized $resized \
-  cells_moved $moved \
-  spares_used [tcl::mathop::+ 0 {*}[lmap {kind names} $spares_used { llength $names }]] \
-  nets_rerouted [dict size $changed_nets] \
-  top_layer $eco_top_layer \
-  setup_slow_before_ps [lindex $before 0] \
-  setup_slow_after_ps [lindex $after 0] \
-  hold_fast_before_ps [lindex $before 1] \
-  hold_fast_after_ps [lindex $after 1] \
-  limit_violations_after $limits_after \
-  antenna_violations $antennas]
-dict for {key value} $summary { puts "eco $key $value" }
-set channel [open $reports/eco_summary.txt w]
-dict for {key value} $summary { puts $channel "$key $value" }
+set channel [open $build/eco_start.txt w]
+puts $channel "before_setup [lindex $before 0]"
+puts $channel "before_hold [lindex $before 1]"
+dict for {name entry} $cells_before { puts $channel "cell $name $entry" }
 dict for {kind names} $spares_used { puts $channel "spares $kind [llength $names]" }
 close $channel
-if {$added || $removed || $resized || $moved} {
-  error "the metal-only change touched cells: $added added, $removed removed, $resized resized, $moved moved"
-}

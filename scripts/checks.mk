@@ -9,11 +9,12 @@ expect_fail = mkdir -p $(CHECK_LOGS) && ! $(1) > $(CHECK_LOGS)/$(2).log 2>&1 \
   && grep -q $(3) $(CHECK_LOGS)/$(2).log && grep -q $(4) $(CHECK_LOGS)/$(2).log \
   && echo "$(2): fails as it must" || { cat $(CHECK_LOGS)/$(2).log; exit 1; }
 
-.PHONY: checks checks-bad check-scan check-xstate check-targets check-scan-bad check-xstate-bad check-targets-bad check-spares-bad
+.PHONY: checks checks-bad check-scan check-xstate check-targets check-scan-bad check-xstate-bad check-targets-bad check-spares-bad \
+  spare-map-bad layer-changes-bad
 
 checks: check-scan check-xstate check-targets
 
-checks-bad: check-scan-bad check-xstate-bad check-targets-bad check-spares-bad
+checks-bad: check-scan-bad check-xstate-bad check-targets-bad check-spares-bad spare-map-bad layer-changes-bad
 
 check-scan: $(CHECK_NETLIST)
 	scripts/check_scan_shift $(CHECK_NETLIST)
@@ -37,3 +38,11 @@ check-targets-bad:
 # One cluster that lacks most kinds and reaches a tenth of the rows.
 check-spares-bad:
 	$(call expect_fail,scripts/check_targets tests/cases/spares_bad/placed.def --floorplan-log tests/cases/targets_bad/floorplan.txt,spares_bad,'^FAIL spare reach','^FAIL spare mix')
+
+# The second NAND2 of the patch finds its only free spare 229 um away.
+spare-map-bad:
+	$(call expect_fail,scripts/spare_map tests/cases/spare_map_bad/patch.txt tests/cases/spare_map_bad/netlist.v tests/cases/spare_map_bad/layout.def -o $(CHECK_LOGS)/spare_map_bad.patch,spare_map_bad,'^eco_cell_3: no free NAND2x1_ASAP7_75t_R spare within 60 um','^free spares: .*NAND2x1_ASAP7_75t_R 2')
+
+# One wire on M6 is shorter in the final DEF, and M6 is held.
+layer-changes-bad:
+	$(call expect_fail,scripts/layer_changes tests/cases/layer_changes_bad/start.def tests/cases/layer_changes_bad/final.def --hold M6 M7,layer_changes_bad,'^FAIL held layer M6 changed on 1 nets','^layers unchanged: M2 M3 V2')

@@ -15,13 +15,14 @@ def = "$build/9_final.def"
 gds = "$build/9_final.gds"
 
 # A metal-only change: every cell of B1, fill included, stays where it is
-# with its master, and the masks above the ECO's top routing layer stay as
-# B1 has them, with the pins, outline and clock tree.
+# with its master, and M8, M9 and their vias stay as B1 has them, with the
+# pins, outline and clock tree. The changed nets are routed on M2 to M5, but
+# the few that had wire on M6 and M7 lose it there, so those layers change.
 [frozen]
 start = "$b1/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "B2 reconnects spare cells of the B1 base in M1 to M5 and their vias only"
+layers = ["V7", "M8", "V8", "M9"]
+reason = "B2 reconnects spare cells of the B1 base: it adds and removes no cell and leaves the mesh alone"
 
 [[goal]]
 figure = "cells_added"
