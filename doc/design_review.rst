@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's. Row 34 is the change that the ECO's cell count called for, and rows 35 to 41 come from a review of that change, made the same way.
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's. Row 34 is the change that the ECO's cell count called for, and rows 35 to 41 come from a review of that change, made the same way. Rows 42 to 53 come from a review of the B2 switch, made from the statement of work and the specification alone; their bench cases are the B2 scenarios of tb/README.rst in the B2 copy (``make b2-sources``), run on the B2 RTL and, to see them fail, on B1's.
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,75 @@ The plan was reviewed against the statement of work before any design work, by w
      - The specification lists what the clear leaves alone: both caches, the flag, ``CNT_INV`` and ``STATUS.INV_OVERFLOW``. The clear drives only the 1 GB array's invalidate-all input.
      - ``+test=b1_giga_clear`` (walk cache and guest-to-host cache by the walk's read count, the flag by the next address invalidation's 512 slots, ``CNT_INV`` and ``STATUS.INV_OVERFLOW``)
      - passes on the B1 RTL; fails on a copy broken for each item
+   * - 42
+     - A second look reads the bit at a cycle that no port shows, so a lookup accepted before a write could be answered by the new value, against the B2 row of the requests that meet, which spoke of every lookup.
+     - moderate
+     - The B2 row speaks of a lookup's first probe. A lookup whose first probe came before a write and whose answer comes after it may be answered by either value.
+     - ``+test=b2_window`` (first probes swept across the write)
+     - passes on the B2 RTL; a second look with the write between its probes has no directed case
+   * - 43
+     - Which pseudo-LRU bits a double hit answered as in A0 updates was not given, and it shows in later refills.
+     - moderate
+     - Only the array whose entry a hit returns updates its set, in A0 and B2 alike.
+     - ``+test=b2_switch`` (a third 2 MB page replaces the other 2 MB page, not the double-hit page)
+     - passes on the B2 RTL; the bits of the smaller sizes are not read back
+   * - 44
+     - The B1 rows of the requests that meet say that a double hit is looked up again after a refill of its page, which contradicts an answer at c+5 with the bit set.
+     - moderate
+     - The B1 rows hold for B2 with the bit at 0. With it at 1 a double hit is a hit, and a later refill of its page does not change its answer.
+     - ``+test=b2_switch``, ``+test=b2_stream`` (traffic with the bit toggled)
+     - passes on the B2 RTL
+   * - 45
+     - A write of ``CTRL`` whose address and data were taken just before an AXI4-Lite reset had no stated outcome, and the B2 window counts from a response that never comes.
+     - moderate
+     - Such a write, to any register, may or may not be carried out, and a read after the reset shows which.
+     - ``+test=b2_resets`` (a write of 0 whose data the AXI reset catches keeps the bit)
+     - passes on the B2 RTL; a write with both handshakes before the reset has no directed case
+   * - 46
+     - The window given at the ports was looser than the cycle rule, so a design that read the bit a cycle early would pass.
+     - minor
+     - The window is exact: against the first cycle b of the write response, lookups accepted in b-5 or earlier see the old value and those in b-4 or later the new one.
+     - ``+test=b2_window`` (writes of 0 to 1 and 1 to 0 swept from 9 cycles before the handshake to 13 after it)
+     - passes on the B2 RTL, which switches at b-4; the bench's model allows any switch between the handshake and b
+   * - 47
+     - "Only probes that read the bit after the write are answered from the arrays" also excluded single-size hits and second looks.
+     - minor
+     - The row speaks of the double hits of the page.
+     - ``+test=b2_window`` (the bit set while a marked walk waits)
+     - passes on the B2 RTL
+   * - 48
+     - The sentence on a miss waiting for a walk and its second look allowed two answers to one request.
+     - minor
+     - Reworded: a lookup looked up again after a refill reads the bit at its second look, and each lookup gets one answer.
+     - the bench's one-answer check in every run
+     - passes on the B2 RTL
+   * - 49
+     - The register table and the reset sentence named B1 where B2 was meant: ``STATUS.DOUBLE_HIT`` had no clear in B2, and B2 was said to behave exactly as B1 though ``ID`` differs.
+     - minor
+     - ``STATUS`` bit 0 and its clear hold in B1 and B2, and B2 out of reset answers lookups as B1, with only ``ID`` different.
+     - ``+test=b2_switch`` (the status bit with the bit set), ``ID`` stepping 2 in every B2 scenario
+     - passes on the B2 RTL
+   * - 50
+     - ``COUNT_CLEAR`` against lookups counted around it has no window, which a write of 0x7 meets.
+     - minor
+     - None: B2 adds no counter, and the counters follow A0's rule, exact at quiet points and bounded in traffic.
+     - ``+test=registers``
+     - passes (A0, B1 and B2 benches)
+   * - 51
+     - A read of ``CTRL`` in the ``axi_clk`` cycle of a write of it had no stated outcome.
+     - minor
+     - The order is free, and the specification says so.
+     - none needed, the order is free
+     - not run
+   * - 52
+     - No bound was given on when a transfer held through an AXI4-Lite reset alone is taken.
+     - minor
+     - It is taken within eight ``clk`` cycles after ``axi_aresetn`` rises.
+     - ``+test=b2_resets`` (a write presented as ``axi_aresetn`` rises)
+     - passes on the B2 RTL in 6 cycles; the bench allows 9
+   * - 53
+     - The pseudo-LRU bits after a lookup with an illegal access type were not given.
+     - minor
+     - Such a lookup updates none.
+     - none directed
+     - not run

@@ -695,7 +695,7 @@ Each reset port passes through a two-flop synchronizer in its own domain, so a r
    * - Reset alone
      - Effect
    * - ``axi_aresetn``
-     - Drops the AXI4-Lite transaction in flight, without a response. Registers, counters, translations and walks are kept. A write whose address and data were both taken before the reset takes effect may or may not be carried out, and a read after the reset shows which.
+     - Drops the AXI4-Lite transaction in flight, without a response. Registers, counters, translations and walks are kept. A write whose address and data were both taken before the reset takes effect may or may not be carried out, and a read after the reset shows which. A transfer held through the reset is taken within eight ``clk`` cycles after ``axi_aresetn`` rises.
    * - ``rst_n``
      - Returns the registers to their reset values, clears the counters and ``fill_out_valid``, aborts walks and drops queued misses and invalidations without responses, then sweeps every entry of the twelve SRAMs and the 1 GB array invalid, which takes 256 cycles. ``STATUS.SWEEP`` is set during the sweep.
 
