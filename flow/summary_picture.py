@@ -67,6 +67,7 @@ tracks = {layer: set() for layer in signal_layers}
 fill_region = None
 macros = []
 buffers = set()
+spare_places = {}  # cluster: [(x, y)]
 stripes = []
 net_pins = {}
 segments = []  # (layer, x1, y1, x2, y2, net)
@@ -103,6 +104,9 @@ for line in open(in_def):
         fill_region = [int(words[3]), int(words[4]), int(words[7]), int(words[8])]
     elif section == "COMPONENTS" and head == "-":
         match = component_pattern.search(line)
+        spare = re.match(r"spare_(\d+)_", match.group(1)) if match else None
+        if spare:
+            spare_places.setdefault(spare.group(1), []).append((int(match.group(3)), int(match.group(4))))
         if match and match.group(2) in macro_sizes:
             macros.append((match.group(1), match.group(2), int(match.group(3)), int(match.group(4)), match.group(5)))
         elif match and buffer_pattern.match(match.group(2)):
@@ -273,6 +277,7 @@ macro_boxes = add_layer(0xa9b4c2)
 macro_frames = add_layer(0x4a5563, pattern=1)
 strip_frames = add_layer(0x202020, pattern=1, line_style=2, line_width=2)
 region_frame = add_layer(0x000000, pattern=5, line_width=2)  # hatched
+spare_boxes = add_layer(0xd0208a)
 die_outline = add_layer(0x000000, pattern=1)
 label_backs = add_layer(0xffffff)
 label_frames = add_layer(0x606060, pattern=1)
@@ -344,6 +349,15 @@ die_outline.insert(box(die))
 core_outline.insert(box(core))
 region_frame.insert(box(fill_region))
 
+# SPARE CLUSTERS
+# Each cluster is drawn as the box around its cells' origins, grown by a
+# cell height so that the smallest stays visible.
+for places in spare_places.values():
+    xs = [x for x, y in places]
+    ys = [y for x, y in places]
+    grow = round(1.2 * units)
+    spare_boxes.insert(box([min(xs) - grow, min(ys) - grow, max(xs) + grow, max(ys) + grow]))
+
 label_size = 3.0
 text(["west strip"], (west[0] + west[2]) / 2 * dbu, (west[3] * dbu) - 5, label_size, back=True)
 text(["fill bus", "register stage"], (west[0] + west[2]) / 2 * dbu, (fill_region[1] + fill_region[3]) / 2 * dbu, label_size, back=True)
@@ -369,6 +383,10 @@ for step, name in enumerate(names):
 x += 6.0
 fill_wires.insert(pya.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
 text(["fill bus wires"], x + swatch + 1.5, y, 2.8, left=True)
+x = 2.0
+y -= 8.0
+spare_boxes.insert(pya.DBox(x, y - swatch / 2, x + swatch, y + swatch / 2))
+text(["spare clusters, as placed"], x + swatch + 1.5, y, 2.8, left=True)
 
 # IMAGE
 view.max_hier()
