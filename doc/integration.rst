@@ -1,8 +1,8 @@
 Integration notes
 =================
 
-``mmu`` is a flat hard block of 232.47 x 166.05 um on ASAP7, delivered in two
-steppings, A0 and B1, with the same outline, pins, clocks and power grid. One
+``mmu`` is a flat hard block of 232.47 x 166.05 um on ASAP7, delivered in three
+steppings, A0, B1 and B2, with the same outline, pins, clocks and power grid. One
 block sits beside each core's L1 TLBs. This note gives what the chip needs to
 place, clock, power, time and test it. The behaviour at the ports is in
 ``doc/interface.rst``, and the figures below come from the sign-off runs named
@@ -46,7 +46,8 @@ phase there. Both trees start at their pins.
 Port budgets count from the mean clock arrival at the port registers, not
 from the clock pin. The block's own insertion delay therefore lies inside
 the budgets, and the chip balances its clock to the block's pin against its
-other sinks with the insertion delay below (A0, ``runs/signoff_8.rst``).
+other sinks with the insertion delay below (A0, ``runs/signoff_11.rst``;
+B1 and B2 differ by 0.3 ps at most).
 
 .. list-table::
    :header-rows: 1
@@ -55,14 +56,14 @@ other sinks with the insertion delay below (A0, ``runs/signoff_8.rst``).
      - ``clk`` mean arrival at the registers
      - ``axi_clk`` mean arrival
    * - SS
-     - 242.9 ps
-     - 268.5 ps
+     - 276.2 ps
+     - 308.5 ps
    * - TT
-     - 181.1 ps
-     - 198.3 ps
+     - 208.7 ps
+     - 228.4 ps
    * - FF
-     - 146.6 ps
-     - 157.3 ps
+     - 170.8 ps
+     - 181.1 ps
 
 Inputs are timed with a minimum delay of 0 against that mean arrival and
 10 ps of hold uncertainty, so a neighbour may change an input right at the
@@ -90,8 +91,9 @@ L1 TLBs and invalidations
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,341 to 1,342
-flops each. Shift runs both clocks in phase at 100 MHz with ``scan_en``
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,345 to 1,347
+flops each in A0 and 1,346 to 1,351 in B1 and B2, the 37 spare flops
+included. Shift runs both clocks in phase at 100 MHz with ``scan_en``
 high, which also opens every clock gate. The chains invert, because the
 kit's scan flop has only an inverted output. One lockup latch, on chain 7,
 takes the chain from the ``clk`` tree to the ``axi_clk`` tree. Scan ports are
@@ -107,11 +109,11 @@ Power
      - Value
      - Run
    * - Power at TT on the bench's workload
-     - 67.4 mW (macros 56.2 mW), an estimate
-     - ``runs/signoff_8.rst`` (A0)
+     - 67.1 mW (macros 56.2 mW), an estimate, in each stepping
+     - ``runs/signoff_11.rst``
    * - Static drop, VDD and VSS
-     - 9.8 mV (1.40%) and 5.8 mV (0.83%) of 0.7 V, estimates
-     - ``runs/signoff_8.rst`` (A0)
+     - 9.8 mV (1.40%) and 5.8 mV (0.83%) of 0.7 V, estimates, in each stepping
+     - ``runs/signoff_11.rst``
 
 The drop limit is 2.5% per rail. The block's figure assumes one core bump
 per rail every 50 um directly above it, 16 um pads on a staggered 50 um
@@ -125,9 +127,9 @@ drop and timing figure that involves them is an estimate.
 Views
 -----
 
-``make views`` builds the views of A0 in ``build/flow/views`` and
-``make b1-views`` those of B1 in ``build/b1/views``, from the routed
-databases.
+``make views`` builds the views of A0 in ``build/flow/views``,
+``make b1-views`` those of B1 in ``build/b1/views`` and ``make b2-views``
+those of B2 in ``build/b2/views``, from the routed databases.
 
 .. list-table::
    :header-rows: 1
@@ -154,8 +156,8 @@ databases.
      - ``mmu_slow.lib``, ``mmu_typical.lib``, ``mmu_fast.lib``
      - One corner per session, from the functional constraints without input drivers, so that the fast model keeps the fast clock-to-output
 
-A0 and B1
----------
+A0, B1 and B2
+-------------
 
 B1 differs from A0 only in the double-hit rule of ``doc/interface.rst``: a
 lookup that hits in two page sizes is answered from a walk and sets
@@ -163,11 +165,39 @@ lookup that hits in two page sizes is answered from a walk and sets
 empties the page's SRAM sets and, when the double hit took in the 1 GB
 array, that whole array, so a double hit costs other pages some walks but
 never loops. B1 is made as an ECO on A0's routed database, so macros, pins,
-power grid and clock tree are the same. It adds 144 cells, eight of them
-flops on existing clock leaves and scan chains, removes 6 and moves none
-(runs/signoff_b1_3.rst). Its views replace A0's one for one. The mean clock
-arrival on ``clk`` is 243.1, 181.2 and 146.7 ps at SS, TT and FF in B1,
-against 242.9, 181.1 and 146.6 ps in A0, and the port registers' skew is
-16.9 ps against 17.0. The worst setup slack at SS is 89.6 ps in B1 against
-100.6 ps in A0, on a path inside the block, and hold at FF is 3.4 against
-3.6 ps.
+power grid and clock tree are the same. It adds 138 cells, eight of them
+flops on existing clock leaves and scan chains, removes 6, resizes 3 and
+moves none (``runs/signoff_11.rst``).
+
+B2 is B1 with ``CTRL.DOUBLE_HIT_OFF`` (bit 2, reset 0). Out of reset B2
+answers lookups exactly as B1, and ``ID`` reads stepping 2. With the bit set,
+a double hit is answered at c+5 with the larger page, as in A0, and still
+sets ``STATUS.DOUBLE_HIT``. Software sets the bit to turn the B1 rule off
+and clears it to return to it; a write applies to lookups accepted from four
+cycles before the write response on. B2 is made from B1's base with spare cells alone: no cell
+is added, removed, moved or resized, the fill stays, and M8, M9, V7 and V8
+are B1's, so a B2 spin pays for M1 to M7 and V1 to V6.
+
+The views of the three steppings replace each other one for one. Their
+timing differs little: the worst setup slack at SS is 122.0 ps in A0 and
+100.4 and 100.3 ps in B1 and B2, on a path inside the block that B1 added,
+hold at FF is 5.1 ps in each, and the port registers' skew is 17.9, 18.0 and
+18.1 ps.
+
+Spare cells
+-----------
+
+The base carries 473 spare cells (1.03% of the placed cells) in 33 clusters
+over the standard-cell area, so that a fix after tape-out changes metal
+masks only. No point of the rows is more than 24.7 um from a cluster. Each
+cluster holds a ``TIELO`` and a ``TIEHI`` cell and at least one unit of two
+``INVx2``, ``NAND2x1``, ``NOR2x1``, ``AOI21x1``, ``OAI21x1``, ``AOI22x1``,
+``XOR2x1``, ``BUFx2``, ``HB2xp67`` and one ``SDFHx1``; four clusters where
+the logic is densest hold two units. The 37 spare flops hang on the clock
+trees, 36 on ``clk`` and one on ``axi_clk``, and sit in the scan chains. Every
+spare is named ``spare_NN_KIND_K``, its inputs are on its cluster's tie nets
+and its output is open. B2 uses some of them (see below); the rest stay free
+for later steppings. B2 uses 77 of the 407 gates and flops: 16 inverters,
+8 NAND2, 11 NOR2, 11 AOI21, 11 OAI21, 9 AOI22, 10 buffers and one flop on
+``clk``, in 15 of the 33 clusters. No XOR2 or delay cell was used, and 36 flops on
+``clk`` and the one on ``axi_clk`` stay free.

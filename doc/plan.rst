@@ -705,6 +705,12 @@ Targets
    * - B1 ECO
      - at most 150 cells added and 400 moved, macros, pins, grid and clock tree frozen
      - B1 configuration
+   * - Spare cells
+     - about 1% of the placed cells, no point of the standard-cell area farther than about 25 um from a cluster, every kind in every cluster, flops on both clocks
+     - own target check
+   * - B2 ECO
+     - no cell added, removed, resized or moved, fill kept, pins, outline and clock tree frozen, every layer held that the change can leave alone
+     - B2 configuration, own layer comparison
 
 ECO
 ---
@@ -717,6 +723,17 @@ For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and 
 - The marked refill's c+1 slot writes every way of the page's sets (each way's write enable and the valid bit of its write data). If its double hit took in the 1 GB array, the refill's slot empties that array through its invalidate-all input in cycle c, one cycle before the write, so that a 1 GB answer stays. Clearing only the page's 1 GB entries took about 95 cells (doc/design_review.rst, rows 34 and 35).
 
 The RTL change is the patch eco/b1_rtl.patch, and the bench's is eco/b1_tb.patch; ``make b1-sources`` applies both to a copy, so rtl/ and tb/ stay A0's and make still rebuilds A0. The ECO itself is a script on A0's routed database (eco/eco.mk). It synthesizes the patched copy as A0 is synthesized, and ``scripts/eco_patch`` matches the B1 netlist against A0's routed one by simulation at the registers, ports and macro pins, so that only logic with no counterpart in A0 is added and the rest is reused. ``flow/eco.tcl`` then places the new cells beside what they connect to with every other cell locked, puts each new flop on an existing clock leaf next to it and into the nearest scan chain, and routes only the changed nets.
+
+B2, a metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~
+
+B2 adds ``CTRL.DOUBLE_HIT_OFF``, which answers double hits as A0 does (doc/interface.rst, The B2 switch). In RTL it is one flop in the register block, its write and read-back, the ``ID`` stepping, and one gate that keeps the c+3 drop of the B1 rule off while the bit is set; ``STATUS.DOUBLE_HIT`` keeps the ungated condition. The change is the patch eco/b2_rtl.patch on the B1 copy, with eco/b2_tb.patch for the bench, and ``make b2-sources`` builds it.
+
+B2 is made on B1's routed database without a new cell, so that only metal masks change. ``scripts/eco_patch`` finds the patch between B1's routed netlist and the synthesized B2 copy as it does for B1. ``scripts/spare_map`` then rebuilds each new cell from the spare kinds, for the least depth first and the fewest spares second, takes each cell's spares from one cluster within 90 um, turns the new register into a free spare flop of its clock, buffers long or heavy nets with spare buffers, and leaves a removed cell in place with its output cut. ``flow/eco_metal.tcl`` reconnects the spares on B1's database. The changed nets are then routed in a session of their own (``flow/eco_metal_route.tcl``), which reads the layout with every other net as special wiring, so that the router neither moves them nor reaches above M5, and ``scripts/hold_wiring`` splices the new wires back. ``flow/eco_metal_finish.tcl`` times the result, writes it out and fails on any cell added, removed, resized or moved. ``scripts/layer_changes`` compares the wiring with B1's layer by layer.
+
+The patch touches six endpoints: the new register, the four c+3 hit registers and the read data of ``CTRL`` bit 2 and of the ``ID`` stepping. In cells it is 24 new cells and 11 cells whose outputs are cut. On spares it takes 77: 57 for the logic and the flop and 20 buffers and inverters on the long nets, the new flop's output among them, in 15 of the 33 clusters. 154 nets are routed again. M6 and M7 change on the 9 and 2 existing nets that gain a spare input and had wire there, because a changed net is routed anew; M8, M9, V7 and V8 stay as B1 has them (runs/b2_eco.rst, runs/signoff_11.rst).
+
+On the spare base the B1 patch adds 138 cells, removes 6 and resizes 3 A0 cells that drive changed nets, where the stage's repair needed a stronger driver, and moves none (runs/signoff_11.rst).
 
 Spare cells
 -----------

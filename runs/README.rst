@@ -228,6 +228,42 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,634 um2, 54.2%; 473 spares in 45,767 placed cells
+   * - `b2_eco <b2_eco.rst>`_
+     - 4594eea's B2 patches on B1
+     - B2 metal-only ECO, flow only
+     - +78.0 (flow)
+     - 0
+     - +5.4 (flow)
+     - 0
+     -
+     - 0 cells added, removed, resized or moved; 77 spares used
+   * - `signoff_11 <signoff_11.rst>`_ (A0)
+     - 4594eea
+     - clean clone, sign-off of three levels, PASS
+     - +122.0
+     - 0
+     - +5.1
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,634 um2, 54.2%
+   * - `signoff_11 <signoff_11.rst>`_ (B1)
+     - 4594eea with the B1 patches
+     - the same run, PASS
+     - +100.4
+     - 0
+     - +5.1
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,649 um2, 54.3%; 138 cells added, 3 resized, 0 moved
+   * - `signoff_11 <signoff_11.rst>`_ (B2)
+     - 4594eea with the B1 and B2 patches
+     - the same run, PASS
+     - +100.3
+     - 0
+     - +5.1
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,649 um2, 54.3%; 0 cells touched, 77 spares used
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
