@@ -264,6 +264,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,649 um2, 54.3%; 0 cells touched, 77 spares used
+   * - `release_11 <release_11.rst>`_
+     - 4594eea, A0, B1 and B2
+     - release runs (``--release``), PASS on each level
+     - +122.0, +100.4, +100.3
+     - 0
+     - +5.1
+     - 0
+     - 0 (82 of 408 windows)
+     - as signoff_11
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
