@@ -3,8 +3,9 @@ Release runs of 1.1
 
 ``signoff run signoff/mmu.toml --release``, ``signoff/mmu-b1.toml
 --release`` and ``signoff/mmu-b2.toml --release``, run from the project's
-folder with commit b64675e checked out, so that lock and record are
-judged. A0 ran on the project's own build, whose routed DEF has the
+folder with commit 6ea885c checked out and ``runs/signoff.csv`` as the
+clean clone's run wrote it (committed in b64675e), so that lock and record
+are judged. A0 ran on the project's own build, whose routed DEF has the
 SHA-256 of the clean clone's (b478280c); B1 and B2 ran on the clean clone's
 layouts of ``signoff_11.rst`` through ``-D build=`` and ``-D a0=`` or
 ``-D b1=``. The three ran side by side, A0 at ``-j 3`` for 107 minutes, B1
