@@ -1,17 +1,39 @@
 TOP = mmu
 THREADS = 8
+
+# LEVELS
+# A0 builds from rtl/ in build/flow. The 1 GHz grade builds its copy of the
+# sources (eco/1g.mk) in build/1g through the same stage rules, with its own
+# settings and functional constraints: make LEVEL=1g place, or make 1g-place.
+LEVEL ?= a0
+ifeq ($(LEVEL),1g)
+BUILD = build/1g
+DESIGN = build/1g/design.json
+FUNC_SDC = constraints/mmu_1g_func.sdc
+SETTINGS = flow/settings_1g.tcl
+CONFIG = signoff/mmu-1g.toml
+RTL_PATCHES = $(filter %_rtl.patch,$(G1G_PATCHES))
+else
 BUILD = build/flow
+DESIGN = design.json
+FUNC_SDC = constraints/mmu_func.sdc
+SETTINGS = flow/settings.tcl
+CONFIG = signoff/mmu.toml
+RTL_PATCHES =
+endif
 LOGS = $(BUILD)/logs
-RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 include tools/tools.mk
 
 export FLOW_BUILD = $(BUILD)
 export FLOW_HOOKS = $(LAYOUT_HOOKS)
+export FLOW_SETTINGS = $(SETTINGS)
 
-SDC = $(wildcard constraints/*.sdc)
+SDC = $(FUNC_SDC) constraints/mmu_shift.sdc constraints/mmu_common.sdc constraints/mmu_resets.sdc
 # The ECO stage's own hooks are not inputs of the A0 stages.
-FLOW_SETUP = flow/setup.tcl flow/settings.tcl $(SDC) $(filter-out $(LAYOUT_HOOKS)/eco_%,$(wildcard $(LAYOUT_HOOKS)/*.tcl))
+FLOW_SETUP = flow/setup.tcl $(sort flow/settings.tcl $(SETTINGS)) $(SDC) \
+  $(filter-out $(LAYOUT_HOOKS)/eco_%,$(wildcard $(LAYOUT_HOOKS)/*.tcl))
 STAGE_CHECKS = flow/check_placed.tcl flow/check_macros.tcl
 
 # CONTENT STAMPS
@@ -34,7 +56,7 @@ all: place
 synth: $(BUILD)/synth/$(TOP).v
 
 $(BUILD)/synth/$(TOP).v: $(call stamp,synth,$(RTL) $(SDC) tools/synth.tcl)
-	$(call run,SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/mmu_func.sdc SYNTH_OUT=$(BUILD)/synth $(SYNTH),0_synth)
+	$(call run,SYNTH_TOP=$(TOP) SYNTH_RTL="$(RTL)" SYNTH_SDC=$(FUNC_SDC) SYNTH_OUT=$(BUILD)/synth $(SYNTH),0_synth)
 	@grep -h "$(SYNTH_SUMMARY)" $(LOGS)/0_synth.log
 
 # LAYOUT STAGES
@@ -154,7 +176,7 @@ equiv: $(BUILD)/5_place.v
 	@tail -n 1 $(LOGS)/equiv.log
 
 early: $(BUILD)/5_place.def
-	signoff run signoff/$(TOP).toml --early $(BUILD)/5_place.def
+	signoff run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/5_place.def
 
 check-floorplan: $(BUILD)/5_place.def
 	scripts/check_floorplan $(BUILD)/5_place.def
@@ -167,38 +189,43 @@ ci-flow: place equiv early check-floorplan
 
 # The feed points of the drop analysis must be those that the layout gives.
 check-power-sources: $(BUILD)/9_final.def
-	scripts/power_sources --check signoff/$(TOP).toml $(BUILD)/9_final.def
+	scripts/power_sources --check $(CONFIG) $(BUILD)/9_final.def
 
 check-power-sources-bad:
 	$(call expect_fail,scripts/power_sources --check tests/cases/power_sources_bad/mmu.toml tests/cases/power_sources_bad/layout.def,power_sources_bad,'do not match','^VDD: ')
 
 # SIGN-OFF
-# Three steppings: A0 from the sources, B1 as the ECO on A0's routed layout
-# and B2 as the metal-only ECO on B1's. The layouts are made first, each in
-# a make of its own, because a later stepping's stamps hash the earlier
-# one's routed files, and a make that read them before they existed would
-# redo the ECO for the views. The three runs then go side by side, each
-# followed by every project check on its level, each run even when an
-# earlier one fails. The checks take the layout as it is, so a source edited
-# during the run rebuilds nothing under them.
-SIGNOFF_JOBS ?= 5
+# Three steppings and the 1 GHz grade: A0 from the sources, B1 as the ECO on
+# A0's routed layout, B2 as the metal-only ECO on B1's, and 1g from its copy
+# of the sources. The layouts are made first, each in a make of its own,
+# because a later stepping's stamps hash the earlier one's routed files, and
+# a make that read them before they existed would redo the ECO for the views.
+# The four runs then go side by side, each followed by every project check on
+# its level, each run even when an earlier one fails. The checks take the
+# layout as it is, so a source edited during the run rebuilds nothing under
+# them.
+SIGNOFF_JOBS ?= 4
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
 SIGNOFF_CHECKS = check-power-sources check-floorplan checks
 
-.PHONY: signoff-a0
+.PHONY: signoff-a0 signoff-level
 
 signoff:
 	@status=0; \
 	$(MAKE) --no-print-directory gds || status=1; \
 	$(MAKE) --no-print-directory b1-gds || status=1; \
 	$(MAKE) --no-print-directory b2-gds || status=1; \
-	$(MAKE) --no-print-directory -k -j 3 signoff-a0 signoff-b1 signoff-b2 || status=1; \
+	$(MAKE) --no-print-directory 1g-gds || status=1; \
+	$(MAKE) --no-print-directory -k -j 4 signoff-a0 signoff-b1 signoff-b2 signoff-1g || status=1; \
 	$(MAKE) --no-print-directory b1-views b2-views || status=1; \
 	exit $$status
 
-signoff-a0: $(BUILD)/9_final.gds $(BUILD)/9_final.v views
+signoff-a0: signoff-level
+
+# The level's sign-off run and every project check, for LEVEL=a0 or 1g.
+signoff-level: $(BUILD)/9_final.gds $(BUILD)/9_final.v views
 	@status=0; \
-	signoff run signoff/$(TOP).toml -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $(KEEP_LAYOUT) $$check CHECK_NETLIST=$(BUILD)/9_final.v CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	done; \
@@ -219,6 +246,7 @@ include eco/b1.mk
 include eco/b2.mk
 include eco/eco.mk
 include eco/b2_eco.mk
+include eco/1g.mk
 
 # B1 HAND-OFF VIEWS
 # As make views builds them for A0, from the B1 layout.

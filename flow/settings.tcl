@@ -1,3 +1,6 @@
+# CONSTRAINTS
+set func_sdc constraints/mmu_func.sdc
+
 # FLOORPLAN
 # The outline is fixed at RTL freeze: 1.4 to 1, sized for 52% starting
 # utilization of the frozen netlist after scan. The core keeps core_margin on

@@ -5,7 +5,14 @@ set lef_dir $platform/lef
 set macro_masters {fakeram_256x128 fakeram7_128x64}
 set build $::env(FLOW_BUILD)
 file mkdir $build/reports
-source flow/settings.tcl
+
+# Each level has a settings file, which starts from A0's and changes what
+# its grade needs.
+if {[info exists ::env(FLOW_SETTINGS)]} {
+  source $::env(FLOW_SETTINGS)
+} else {
+  source flow/settings.tcl
+}
 
 # LIBRARIES
 # Stages up to placement time at the slow corner alone. Later stages name
@@ -41,7 +48,10 @@ proc open_stage {name} {
 # The functional SDC with the scan enable left free, so that shift paths and
 # the enable's own tree are timed and repaired in the flow as well. A name
 # that matches nothing stops the flow.
-proc read_constraints {{sdc constraints/mmu_func.sdc}} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::func_sdc
+  }
   with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
   if {[regexp {not found|does nothing} $messages]} {

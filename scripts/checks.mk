@@ -17,13 +17,13 @@ checks: check-scan check-xstate check-targets
 checks-bad: check-scan-bad check-xstate-bad check-targets-bad check-spares-bad spare-map-bad layer-changes-bad
 
 check-scan: $(CHECK_NETLIST)
-	scripts/check_scan_shift $(CHECK_NETLIST)
+	scripts/check_scan_shift $(CHECK_NETLIST) --build $(CHECK_LOGS)/scan_$(LEVEL)
 
 check-xstate: $(CHECK_NETLIST)
-	scripts/check_xstate --netlist $(CHECK_NETLIST)
+	scripts/check_xstate --netlist $(CHECK_NETLIST) $(foreach patch,$(RTL_PATCHES),--patch $(patch)) --build $(CHECK_LOGS)/xstate_$(LEVEL)
 
 check-targets: $(CHECK_DEF)
-	scripts/check_targets $(CHECK_DEF)
+	scripts/check_targets $(CHECK_DEF) --floorplan-log $(BUILD)/logs/1_floorplan.log
 
 # BAD CASES
 check-scan-bad:
