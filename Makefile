@@ -48,7 +48,7 @@ stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(2) | sha256sum); \
 run = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
 .PHONY: tools-present all synth floorplan grid scan chains place cts global-route route final gds views pictures \
-  equiv-synth equiv early check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad signoff ci-flow clean-flow
+  equiv-synth equiv equiv-final early check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad signoff ci-flow clean-flow
 
 all: place
 
@@ -175,6 +175,11 @@ equiv: $(BUILD)/5_place.v
 	$(call run,$(EQUIV) $(BUILD)/equiv $(BUILD)/5_place.v $(BUILD)/synth/hints $(RTL),equiv)
 	@tail -n 1 $(LOGS)/equiv.log
 
+# The routed netlist, for the levels that are laid out from their sources.
+equiv-final: $(BUILD)/9_final.v
+	$(call run,$(EQUIV) $(BUILD)/equiv_final $(BUILD)/9_final.v $(BUILD)/synth/hints $(RTL),equiv_final)
+	@tail -n 1 $(LOGS)/equiv_final.log
+
 early: $(BUILD)/5_place.def
 	signoff run $(CONFIG) -D build=$(BUILD) --early $(BUILD)/5_place.def
 
@@ -206,7 +211,7 @@ check-power-sources-bad:
 # them.
 SIGNOFF_JOBS ?= 4
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
-SIGNOFF_CHECKS = check-power-sources check-floorplan checks
+SIGNOFF_CHECKS = check-power-sources check-floorplan checks equiv-final
 
 .PHONY: signoff-a0 signoff-level
 
