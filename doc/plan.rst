@@ -753,6 +753,264 @@ Spare inputs are on the tie nets and their outputs are open. The gates, ties and
 
 With the fabric, A0 has 473 spares among 45,929 placed cells (1.03%): 37 units in 33 clusters, four clusters holding two. No point of the rows is more than 24.8 um from a cluster centre, as placed. ``scripts/check_targets`` reports count, mix, flop clocks and reach on the placed and the routed DEF, and fails on a cluster short of a kind, a share outside 0.8% to 1.5% or a point farther than 25 um (``runs/spare_fabric.rst``).
 
+The 1 GHz grade
+---------------
+
+The ``mmu-1g`` level is B2's function laid out on a base of its own and closed at 1 GHz at SS (0.63 V, 100 C). Its RTL is rtl/ with the B1 and B2 patches, eco/1g_clocks.patch gives its design.json the new periods, and its bench is B2's. The base keeps A0's outline, macros and their places, pin edges, fill-bus stage, power grid, tree settings and spare fabric. ``make 1g-place`` and ``make 1g-gds`` build it in build/1g from flow/settings_1g.tcl, which sources A0's settings and changes only the functional constraints (constraints/mmu_1g_func.sdc). The limits are signoff/mmu-1g.limits.toml.
+
+- ``clk`` runs at 1.0 ns and ``axi_clk`` at 2.0 ns, still ``clk`` divided by two and synchronous to it. Shift stays at 10 ns, and the uncertainty at 40 ps for setup and 10 ps for hold.
+- Each interface keeps the share of its clock's period that the 800 MHz budgets give it: L1 ports 400/400 ps, walk port 544/544 ps, invalidations 448 ps, fill bus 500/500 ps and AXI4-Lite 900/900 ps on ``axi_clk``.
+- Macro power for the drop check is the 800 MHz figure times 1.25, 3.75 mW per ``fakeram_256x128`` and 1.5 mW per ``fakeram7_128x64``. The limit stays 2.5% per rail.
+
+Budgets at 1 GHz
+~~~~~~~~~~~~~~~~
+
+The rows and the method are those of Timing budgets, with the same flop (85 ps from clock to output, 30 ps setup) and macro (242 ps and 55 ps, derated) figures. The clock period is 1,000 ps (``axi_clk`` 2,000 ps).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Period
+     - Outside
+     - Start
+     - End
+     - Left
+     - At 5% derate
+   * - c: L1 inputs to request register
+     - 1,000
+     - 400
+     - 0
+     - 30
+     - 530
+     - 505
+   * - c+1: request register to macro inputs
+     - 1,000
+     - 0
+     - 85
+     - 55
+     - 820
+     - 781
+   * - c+1: walk answer register to macro write data
+     - 1,000
+     - 0
+     - 85
+     - 55
+     - 820
+     - 781
+   * - c+2: macro outputs to compare register
+     - 1,000
+     - 0
+     - 242
+     - 30
+     - 688
+     - 655
+   * - c+3, c+4, slot grant, walkers: flop to flop
+     - 1,000
+     - 0
+     - 85
+     - 30
+     - 845
+     - 805
+   * - c+5: response register to L1 outputs
+     - 1,000
+     - 400
+     - 85
+     - 0
+     - 475
+     - 452
+   * - Walk port inputs
+     - 1,000
+     - 544
+     - 0
+     - 30
+     - 386
+     - 368
+   * - Walk port outputs
+     - 1,000
+     - 544
+     - 85
+     - 0
+     - 331
+     - 315
+   * - Invalidation inputs
+     - 1,000
+     - 448
+     - 0
+     - 30
+     - 482
+     - 459
+   * - Fill bus in to fill register
+     - 1,000
+     - 500
+     - 0
+     - 30
+     - 430
+     - 410
+   * - ``fill_in_valid`` to the fill stage's clock gate
+     - 1,000
+     - 500
+     - 0
+     - 65
+     - 395
+     - 376
+   * - Fill register to fill bus out
+     - 1,000
+     - 500
+     - 85
+     - 0
+     - 375
+     - 357
+   * - AXI4-Lite inputs (``axi_clk``)
+     - 2,000
+     - 900
+     - 0
+     - 30
+     - 1,030
+     - 981
+   * - AXI4-Lite outputs (``axi_clk``)
+     - 2,000
+     - 900
+     - 85
+     - 0
+     - 975
+     - 929
+   * - Between ``clk`` and ``axi_clk``
+     - 1,000
+     - 0
+     - 85
+     - 30
+     - 845
+     - 805
+
+The uncertainty and the flop and macro times do not shrink with the clock, so every row loses more than its 20% share. Flop-to-flop paths keep 805 ps after the derate, and the c+2 row 655 ps. The port rows got tightest: 315 ps at the walk port outputs, 357 ps from the fill register to the fill bus out and 368 ps at the walk port inputs, and the fill stage's clock gate keeps about 325 ps once its early clock (about 50 ps) is taken off. The AXI4-Lite rows keep over 900 ps.
+
+Path classes
+~~~~~~~~~~~~
+
+We timed the routed layouts of A0 (release 1.1) and of B2 (its ECO on that base) against the 1 GHz constraints, with the flow's parasitics and ``scan_en`` held at 0 as sign-off holds it, and then the first 1g layout in the same way (runs/grade_1g_study.rst). The same timing at 1,250 ps gives the first column, so a class's loss is the clock's alone. These figures read a little below sign-off's (A0's worst is +113.9 ps here and +122.0 ps in runs/signoff_11.rst).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path class (worst end)
+     - At 1,250 ps
+     - A0 at 1,000 ps
+     - B2 at 1,000 ps
+     - 1g layout
+   * - ``walk_rsp_id`` into the walk response registers
+     - +113.9 (A0)
+     - -0.1
+     - -0.1
+     - +52.6
+   * - B1's link bit into the 1 GB array's clock-gate enable
+     - +78.0 (B2)
+     - \-
+     - -172.0
+     - +120.3
+   * - c+1: macro address, enables and write data
+     - +252.2 (A0)
+     - +2.2
+     - -74.3
+     - +163.1
+   * - Macro read to the c+2 compare
+     - +578.8 (A0)
+     - +328.8
+     - +332.7
+     - +311.4
+   * - c+4 merge into the response registers and pseudo-LRU state
+     - +297.4 (A0)
+     - +47.8
+     - +45.6
+     - +129.3
+   * - Walker address arithmetic into ``read_address``
+     - +173.8 (A0)
+     - -76.2 (63 ends)
+     - -76.2 (63)
+     - +77.3
+   * - Walk cache valid bits
+     - +202.4 (A0)
+     - -47.6 (122 ends)
+     - -49.9 (127)
+     - +73.4
+   * - Guest-to-host cache valid bits
+     - +231.1 (A0)
+     - -18.9 (39 ends)
+     - -19.8 (42)
+     - +111.7
+   * - AXI4-Lite read data into ``axi_rdata``
+     - +623.2 (A0)
+     - +348.2
+     - -9.7
+     - +412.3
+   * - Whole layout: worst slack, failing ends
+     - +113.9, 0 (A0)
+     - -76.2, 335
+     - -172.0, 491
+     - +52.6, 0
+
+Slacks are in ps at SS. Figures that cross a macro are estimates, since its Liberty is typical only. The flow's own extraction of the 1g layout gives +49.1 ps on the same ``walk_rsp_id`` path.
+
+- ``walk_rsp_id`` into the walk response registers was A0's worst path at 800 MHz and stays the grade's worst. It is a walk port input, which keeps 368 ps, so it loses only 250 - 136 = 114 ps, and A0's layout already misses by 0.1 ps. ``walk_rsp_id`` selects the owning walker's entry choice and hash key (``vsid``, ``pidx``) ahead of the register, about 280 ps from the pin to the register. The 1g layout meets it with +52.6 ps, with SLVT cells in that select, and the line itself still lands in a register before any walker looks at it.
+- B1's link bit into the 1 GB clock-gate enable runs from the miss queue's ``current`` register through the ECO's cells to a gate that sees the clock about 140 ps before the flops that launch it, so the enable has about 650 ps of the flop-to-flop 805 ps. On B2's base at 1 GHz it misses by 172.0 ps, because the ECO placed its cells beside A0's frozen logic, and A0's own enable of that gate keeps only +9.0 ps. In the 1g base the B1 and B2 logic is synthesized and placed with the rest, and the same enable meets with +120.3 ps. The gate stays near the root of its subtree, as the clock plan asks, and pays for that with its enable's time.
+- The c+1 macro inputs lose 250 ps and the c+1 row keeps 781 ps. A0's layout keeps +2.2 ps. B2 misses by 74.3 ps on the marked refill's write enable, B1's logic again, and the 1g layout meets the class with +163.1 ps.
+- The macro read to the c+2 compare keeps over 300 ps in every layout. In the 1g layout the compare takes about 315 ps of the row's 655 ps (+311.4 ps), so the c+2 stage needs nothing. Its worst end is the tag side of the compare (+207.5 ps in the 1g layout).
+- The c+4 merge, a flop-to-flop path with 805 ps, keeps only +47.8 ps in A0's layout, from the 1 GB hit register through the size priority to the response registers. The 1g netlist, synthesized for 1,000 ps, gives +191.7 ps at the response registers and +129.3 ps at the pseudo-LRU update.
+- The walkers hold most of the failing ends of A0's layout at 1 GHz (335 in all, 122 of them walk cache valid bits and 63 ``read_address`` bits). The address arithmetic from ``table_page`` to ``read_address`` is a chain of full adders, about 880 ps of logic against the row's 805 ps and already on SLVT, so it needs a netlist built for the new period rather than repair on A0's. The 1g synthesis reached its 1,000 ps target with 0 ps to spare by its own estimate, and the placement repair took the layout from -406.9 ps, at a walk cache valid bit, to +35.8 ps. The 1g layout meets ``read_address`` with +77.3 ps, the walk cache valid bits with +73.4 ps and the guest-to-host cache valid bits with +111.7 ps.
+- AXI4-Lite read data has the most room: +348.2 ps into ``axi_rdata`` from ``axi_araddr``, +471.9 ps across from the ``clk`` register block over one ``clk`` period and +846.9 ps at the ``axi_rdata`` outputs in A0's layout. B2 misses by 9.7 ps on the read-back of ``CTRL`` bit 2, which runs from a spare flop through spare gates and buffers in five clusters. The 1g base has no such path and keeps +412.3 ps.
+
+The classes that fail at 1 GHz on the 800 MHz layouts are either B1's and B2's ECO paths, placed on a frozen base, or paths of A0's netlist, most of them in the walk unit, that need a netlist synthesized for 1,000 ps. Neither calls for a new stage, so the 5-cycle hit latency and the refill loop stay as they are.
+
+Means
+~~~~~
+
+Figures of the first 1g layout here and below are from runs/grade_1g_study.rst.
+
+- Threshold voltages. The repair swaps threshold voltage by slack, so SLVT goes only where a path is short of time. We plan about 5% SLVT, against the 35% limit, because that is what the first 1g layout needed to close: 4.9% (2,373 of 48,345 cells) and 9.4% LVT, against 3.7% SLVT in A0. We set no lower cap of our own. In the kit's typical Liberty the mean SLVT cell leaks 9.4 nW against 0.1 nW for RVT, so even the whole 35% would cost under 0.2 mW at TT, and the limit, not power, bounds the share.
+- Sizing. The placement repair of the first layout resized 26,324 cells (9,512 up, 5,274 down, 11,538 by threshold voltage) and added 709 buffers. The routed utilization is 54.7%, against 54.2% in A0.
+- Port registers stay where A0 has them, beside their pins: the walk port registers in the north strip, the L1 registers in the south strip, the fill stage in the middle third of the west strip and the invalidation and AXI4-Lite registers at the west edge. Inputs go into registers with at most a select in front, and outputs leave from flops. Their clocks stay within 30 ps of the mean arrival.
+- Floorplan. No change is needed inside the fixed outline and edges. The first 1g layout used A0's outline, macro places, 14.1 um channels, strips and pin edges, routed with no overflow, and its worst paths are logic depth in the walkers and the walk port decode, not wire.
+- Clock tree. The settings are A0's (leaves of at most 32 pins, a 40 ps slew aim, the macro clock pins on leaves of their own, the ``axi_clk`` root delay). In the first 1g layout ``clk`` reaches its flops at 306.8, 323.3 and 331.5 ps (least, mean, most) at SS, 234.3, 247.0 and 257.7 ps at TT and 192.2, 203.8 and 216.2 ps at FF, and the macros at 324.3 ps on average at SS. ``axi_clk`` arrives at 335.5 ps at SS, 12 ps after the ``clk`` mean, and the worst clock slew at TT is 31.4 ps. The latency is about a third of the period, but a path pays for it only through the 5% derate on the branches that its two ends do not share and, at the unit gates, in the enable's time.
+- Useful skew. We plan none. The tree builder may spend skew on timing within its 30 ps bound (``clock_skew`` in flow/cts.tcl), and the flops of the first 1g layout span 24.7 ps at SS within it.
+
+Size, power and drop
+~~~~~~~~~~~~~~~~~~~~
+
+The 1g synthesis gave 40,491 cells and 10,741 registers, against A0's 40,254 and 10,732, which is B1's eight flops and B2's one. Repair and the tree bring that to 48,345 placed cells with the spare fabric in the first 1g layout (47,856 as the flow counts them, against 45,278 for A0), so we expect about 48,000 placed cells and about 5% SLVT.
+
+Power is estimated from A0's 67.1 mW at TT on the workload at 800 MHz (runs/signoff_11.rst). Each macro draws its Liberty power (2.28 mW at 800 MHz) on top of the specification's figure, and sign-off's Liberty power scales with the clock. The cells took the other 10.9 mW in A0, and we scale them with the clock and the cell count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - At 1 GHz
+   * - Eight ``fakeram_256x128``
+     - 8 x (3.75 + 2.85) mW
+     - 52.8 mW
+   * - Four ``fakeram7_128x64``
+     - 4 x (1.5 + 2.85) mW
+     - 17.4 mW
+   * - Cells
+     - 10.9 mW x 1.25 x 48,345 / 45,767
+     - 14.4 mW
+   * - SLVT leakage
+     - 2,373 cells at 9.4 nW
+     - 0.02 mW
+   * - Total
+     -
+     - 84.6 mW, against 67.1 mW
+
+The grid is A0's, so the static drop scales with the current, by 84.6 / 67.1 = 1.26. From A0's 1.40% on VDD and 0.83% on VSS (runs/signoff_11.rst) we expect about 1.8% (12.3 mV) on VDD and 1.05% (7.3 mV) on VSS, against 2.5% (17.5 mV). The worst VDD point stays over the walk cache's macro, whose power rises by the same 1.25. Power and drop are estimates until the 1g sign-off measures them.
+
+Spare fabric
+~~~~~~~~~~~~
+
+The 1g base already holds B2, so its fabric is sized for one change alone: a fix of about 40 gates and 4 flops anywhere in the standard-cell area, within about 50 um of its logic. The unit of Spare cells serves as it is (ten RVT gates, among them a buffer and a delay cell, and one scan flop), since B2's mapping, a change of that kind, drew on every kind but the ``XOR2`` and the delay cell. The reach of 24 um serves too, and on A0's floorplan it gives the same 33 clusters, two in each channel and the rest in the strips. On the first 1g layout four clusters (40 gates and 4 flops) lie within 50 um of 88% of the points of the rows and within 75.5 um of every point, the worst at the core's south-west corner, as on A0 (75.7 um). The spare mapper takes a cell's spares from one cluster within 90 um, so a fix at a corner is still served.
+
+The reach, not the share, sets the count. 33 clusters of one unit and two ties are 429 cells, 0.89% of 48,345, and the 1.2% share adds units where the placed cells are densest. B2's ten gates, which A0's fabric also covers, are 0.02% of the cells, less than one unit, so we keep the share. At 1g's cell count it gives 484 spares, 38 units in 33 clusters with 38 flops (one on ``axi_clk``), 1.00% of the placed cells, no point of the rows farther than 24.7 um from a cluster (``scripts/check_targets`` on the first 1g layout, runs/grade_1g_study.rst).
+
 Estimates and the runs that replace them
 ----------------------------------------
 
