@@ -155,7 +155,7 @@ $(VIEWS)/$(TOP).lef: $(BUILD)/9_final.gds $(BUILD)/9_final.odb $(call stamp,view
 
 # PICTURES
 # Committed in doc/ for the README; make pictures draws them again.
-pictures: doc/layout.png doc/placement.png
+pictures: doc/layout.png doc/placement.png doc/layout_1g.png
 
 doc/layout.png: $(BUILD)/9_final.def flow/summary_picture.py
 	$(call run,klayout -zz -r flow/summary_picture.py -rd in_def=$< -rd out_png=$@,picture_layout)

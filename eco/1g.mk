@@ -52,3 +52,8 @@ $(G1G)/design.json: $(G1G_STAMP)
 # The level's run and checks as for A0, with the 1g configuration.
 signoff-1g: 1g-sources
 	$(MAKE) --no-print-directory LEVEL=1g signoff-level
+
+# PICTURE
+# The routed 1g layout for the README, as doc/layout.png is A0's.
+doc/layout_1g.png: $(G1G)/9_final.def flow/summary_picture.py
+	$(call run,klayout -zz -r flow/summary_picture.py -rd in_def=$< -rd out_png=$@,picture_layout_1g)
