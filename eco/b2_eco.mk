@@ -42,8 +42,8 @@ $(B2)/patch.txt: $(B2)/patch_cells.txt $(call b2_stamp,spare_map,scripts/spare_m
 
 # LAYOUT
 # Three sessions: the patch on B1's routed database, the changed nets routed
-# with every other net held as special wiring, and the spliced layout timed
-# and written out.
+# with every other net held as special wiring, and the spliced layout timed,
+# checked and written out.
 b2-eco: $(B2)/9_final.odb
 
 # The layers that the change must leave as B1 has them, as signoff/mmu-b2.toml
@@ -62,10 +62,11 @@ $(B2)/9_final.odb: $(B2)/patch.txt $(B2_START) \
 	$(call b2_run,FLOW_BUILD=$(B2) $(LAYOUT) flow/eco_metal_route.tcl,eco_route)
 	$(call b2_run,python3 scripts/hold_wiring splice $(B2)/eco_patched.def $(B2)/eco_routed_held.def \
 	  --changed $(B2)/eco_changed_nets.txt -o $(B2)/eco_spliced.def,eco_splice)
-	$(call b2_run,FLOW_BUILD=$(B2) FLOW_CORNERS="slow typical fast" $(LAYOUT) flow/eco_metal_finish.tcl,eco_finish)
+	$(call b2_run,FLOW_BUILD=$(B2) FLOW_CORNERS="slow typical fast" $(LAYOUT) flow/eco_metal_finish.tcl \
+	  || { rm -f $@; exit 1; },eco_finish)
 	@cat $(B2)/reports/eco_summary.txt
 	python3 scripts/layer_changes $(B2_FROM)/9_final.def $(B2)/9_final.def --hold $(B2_HELD_LAYERS) > $(B2)/reports/layer_changes.txt; \
-	  status=$$?; cat $(B2)/reports/layer_changes.txt; exit $$status
+	  status=$$?; cat $(B2)/reports/layer_changes.txt; [ $$status = 0 ] || rm -f $@; exit $$status
 
 $(B2)/9_final.def $(B2)/9_final.v $(B2)/9_final.spef: $(B2)/9_final.odb
 	@true

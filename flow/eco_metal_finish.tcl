@@ -39,6 +39,17 @@ report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -di
 report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/eco_hold.rpt
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/eco_limits.rpt
 
+# ROUTER DRC
+# The route session checked only the changed nets, among the others as
+# special wiring, so the whole final layout is checked again.
+file delete -force $reports/eco_drc.rpt
+drt::check_drc -output_file $reports/eco_drc.rpt
+set markers [$block findMarkerCategory DRC]
+if {$markers eq "NULL" || ![file exists $reports/eco_drc.rpt]} {
+  error "the DRC check of the final layout gave no result"
+}
+set drc_violations [$markers getMarkerCount]
+
 # FIGURES
 # Every cell of the start, fill and taps included, against the result. The
 # start's names come from the database and these from a DEF, so both are
@@ -75,12 +86,17 @@ set summary [dict create \
   hold_fast_before_ps $before_hold \
   hold_fast_after_ps [lindex $after 1] \
   limit_violations_after $limits_after \
-  antenna_violations $antennas]
+  antenna_violations $antennas \
+  drc_violations $drc_violations]
 dict for {key value} $summary { puts "eco $key $value" }
 set channel [open $reports/eco_summary.txt w]
 dict for {key value} $summary { puts $channel "$key $value" }
 dict for {kind count} $spares_used { puts $channel "spares $kind $count" }
 close $channel
+stage_hook eco_route_end
 if {$added || $removed || $resized || $moved} {
   error "the metal-only change touched cells: $added added, $removed removed, $resized resized, $moved moved"
+}
+if {$drc_violations} {
+  error "the final layout has $drc_violations DRC violations, listed in $reports/eco_drc.rpt"
 }
