@@ -46,9 +46,11 @@ $(B2)/patch.txt: $(B2)/patch_cells.txt $(call b2_stamp,spare_map,scripts/spare_m
 # checked and written out.
 b2-eco: $(B2)/9_final.odb
 
-# The layers that the change must leave as B1 has them, as signoff/mmu-b2.toml
-# freezes them.
-B2_HELD_LAYERS = V7 M8 V8 M9
+# The layers that the changed nets are routed on, as eco_top_layer in
+# flow/settings.tcl, and those that the change must leave as B1 has them, as
+# signoff/mmu-b2.toml freezes them.
+B2_ROUTE_LAYERS = M2 M3 M4 M5
+B2_HELD_LAYERS = M6 V5 M7 V6 V7 M8 V8 M9
 
 ECO_METAL_SCRIPTS = flow/eco_metal.tcl flow/eco_metal_route.tcl flow/eco_metal_finish.tcl flow/eco_common.tcl \
   flow/kit_lefs.tcl scripts/hold_wiring
@@ -58,10 +60,13 @@ $(B2)/9_final.odb: $(B2)/patch.txt $(B2_START) \
 	$(call b2_run,FLOW_BUILD=$(B2) FLOW_CORNERS="slow typical fast" ECO_START=$(B2_FROM)/9_final.odb \
 	  ECO_SPEF=$(B2_FROM)/9_final.spef ECO_PATCH=$(B2)/patch.txt $(LAYOUT) flow/eco_metal.tcl,eco)
 	$(call b2_run,python3 scripts/hold_wiring freeze $(B2)/eco_patched.def --changed $(B2)/eco_changed_nets.txt \
-	  --lef $(KIT)/lef/asap7_tech_1x_201209.lef -o $(B2)/eco_held.def,eco_hold)
+	  --branches $(B2)/eco_branches.txt --tap-layers $(B2_ROUTE_LAYERS) --start $(B2_FROM)/9_final.def \
+	  --adopted $(B2)/eco_adopted.txt --lef $(KIT)/lef/asap7_tech_1x_201209.lef -o $(B2)/eco_held.def,eco_hold)
+	@tail -n 1 $(B2_LOGS)/eco_hold.log
 	$(call b2_run,FLOW_BUILD=$(B2) $(LAYOUT) flow/eco_metal_route.tcl,eco_route)
 	$(call b2_run,python3 scripts/hold_wiring splice $(B2)/eco_patched.def $(B2)/eco_routed_held.def \
-	  --changed $(B2)/eco_changed_nets.txt -o $(B2)/eco_spliced.def,eco_splice)
+	  --changed $(B2)/eco_changed_nets.txt --adopted $(B2)/eco_adopted.txt --lef $(KIT)/lef/asap7_tech_1x_201209.lef \
+	  -o $(B2)/eco_spliced.def,eco_splice)
 	$(call b2_run,FLOW_BUILD=$(B2) FLOW_CORNERS="slow typical fast" $(LAYOUT) flow/eco_metal_finish.tcl \
 	  || { rm -f $@; exit 1; },eco_finish)
 	@cat $(B2)/reports/eco_summary.txt

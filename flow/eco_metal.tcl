@@ -23,9 +23,17 @@ foreach inst [$block getInsts] {
 # uses are already placed, so no cell is added, removed, moved or resized,
 # and the fill stays where it is.
 set changed_nets {}
+set pins_before {}
+proc pin_names {net} {
+  lmap pin [$net getITerms] { list [[$pin getInst] getName] [[$pin getMTerm] getName] }
+}
 proc note_net {net} {
   if {$net ne "NULL"} {
-    dict set ::changed_nets [$net getName] 1
+    set name [$net getName]
+    if {![dict exists $::changed_nets $name]} {
+      dict set ::pins_before $name [pin_names $net]
+    }
+    dict set ::changed_nets $name 1
     $net setDoNotTouch 0
   }
 }
@@ -83,16 +91,30 @@ puts "patch: [dict size $changed_nets] nets changed, spares used [dict size $spa
 # HELD WIRING
 # The router moves neighbours and takes changed nets onto any layer it may
 # use, so the changed nets are routed in a session of their own, in which
-# every other net is special wiring that no router touches. This session
-# writes the patched layout without the changed nets' wires, the list of
-# those nets and the cells as they stand, for the routing and finishing
-# sessions.
+# every other net is special wiring that no router touches. A changed net
+# that keeps every pin it had keeps its wiring as well, and only the pins
+# that it gains are routed, as branches from that wiring, so that its wire
+# above the routing layers stays. Every other changed net loses its wires
+# and is routed anew. This session writes the patched layout, the changed
+# nets, the pins that the branched nets gain and the cells as they stand,
+# for the routing and finishing sessions.
+set channel [open $build/eco_branches.txt w]
 foreach name [dict keys $changed_nets] {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
   set wire [$net getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  if {$wire eq "NULL"} continue
+  set pins_then [dict get $pins_before $name]
+  set pins_now [pin_names $net]
+  set lost [lmap pin $pins_then { if {$pin in $pins_now} continue; set pin }]
+  set gained [lmap pin $pins_now { if {$pin in $pins_then} continue; set pin }]
+  if {[llength $lost] == 0 && [llength $gained] > 0} {
+    foreach pin $gained { puts $channel "$name [join $pin]" }
+  } else {
+    odb::dbWire_destroy $wire
+  }
 }
+close $channel
 write_def $build/eco_patched.def
 
 set channel [open $build/eco_changed_nets.txt w]

@@ -100,12 +100,12 @@ No ``XOR2`` or delay cell was used. ``scripts/layer_changes`` against B1:
    layers changed: M1 M2 M3 M4 M5 M6 M7 V1 V2 V3 V4 V5 V6
    layers unchanged: M8 M9 V7 V8
 
-M6 and M7 change only where nine existing nets gain a spare input: they had
-wires on M6 (two of them on M7 too), and the ECO routes a changed net anew,
-now on M2 to M5. Keeping those wires would need the router to add a branch
-to a net's kept wiring, which it does not do; the nets cannot be left alone
-either, since they carry the signals the patch reads. So B2 holds M8, M9,
-V7 and V8, and changes M1 to M7 with their vias.
+M6 and M7 changed on nine nets that had wire there, because the stage then
+routed every changed net anew, on M2 to M5. Seven of them only gain a spare
+input (two with wire on M7 too). The other two lose a pin to the patch:
+``eco_net_80`` loses ``eco_cell_81`` B, and ``eco_net_132`` loses both its
+pins and goes. So B2 held M8, M9, V7 and V8 only. The section on held M6 and
+M7 below gives how the stage now keeps those wires.
 
 A partial sign-off run on this layout (``--only
 lock,design,bench,frozen,equiv,goals,structure``) passed lock, structure,
@@ -113,3 +113,106 @@ design, bench (16 of 16), equiv and frozen (ports, pins, pin order,
 outline, clock tree and base layers: 0 changes; V7, M8, V8, M9: 0 changes),
 and every cell goal at 0; the die-area goal found no figure, as placement
 was not part of that run.
+
+Held M6 and M7
+--------------
+
+We tried to keep the wire of those nine nets in place. Each try below is a
+route session by hand on the inputs of the runs above, with the spliced
+layout judged by ``scripts/layer_changes`` against B1 and by the router's
+DRC and wiring check over the whole layout. The last two rows ran on the B2
+inputs of this tree's rebuilt B1.
+
+=====================================================  =====================================================================
+Try                                                    Outcome
+=====================================================  =====================================================================
+The 48 nets that only gain pins keep their wiring,     the router kept nearly all of it, but joined one kept net on M6 and
+route up to M7, the changed nets asked to keep to      took two other changed nets onto M6 and M7 all the same: M6 changed
+M2 to M5                                               on 5 nets, M7 on 1
+The same with the global route on M2 to M5             the same 5 and 1
+Route up to M5, each kept net's wire above M5 as       the router leaves a net with special wiring unrouted, so the seven
+special wiring of the same net                         nets stayed open
+The whole kept wiring as one pin of its net            the router joins the shapes of such a pin among themselves: 931 left
+                                                       apart, 1,008 violations
+One kept wire as the pin, the rest as blockages        889 violations, nearly all spacing to the blockages, which the router
+                                                       holds to wider rules than wire
+One kept wire as the pin, the rest as special          1,658 violations: cut-off pieces under the area rule, and the pin
+wiring of a net of its own                             touching the vias at the wire's ends
+The same, with the net's old pins on the kept          4 violations left in the session and 0 over the spliced layout, but
+net, and the pin stopping three widths short of        70 wiring faults where a branch runs along the kept wire or lands
+wire ends that stay                                    inside it
+The splice trims branch wire that runs along kept      0 violations, 0 wiring faults; M7 and V6 held, M6 and V5 changed
+wire and splits kept wire at each joint                on the 2 nets that lose a pin
+The 2 nets' wire on M5 and above left in place, cut    0 violations, but 14 dead ends (wiring check)
+off from the pins
+That wire taken over by a changed net of two pins      0 violations, 0 wiring faults, M6 to M9 and V5 to V8 unchanged
+that runs the same way
+=====================================================  =====================================================================
+
+The stage now works as the last row. ``flow/eco_metal.tcl`` keeps the
+wiring of a changed net that keeps every pin it had (48 nets) and lists the
+pins it gains (59). ``scripts/hold_wiring freeze`` turns the nearest long
+wire of the kept wiring to each gained pin into a pin of one shape, stopping
+short of the wire's ends, and holds the rest of the kept wiring as special
+wiring with the net's old pins. Two nets have no wire long enough for their
+branches (``_03140_`` and ``_14589_``, with nothing above M5) and are routed
+anew. The wire on M5 and above of a net that is routed anew or removed is
+given to a changed net of two pins whose path through it is at most a
+quarter longer than straight: ``eco_net_19`` takes ``eco_net_132``'s (1.00
+times straight) and ``eco_spare_2`` takes ``eco_net_80``'s (1.05 times),
+each routed to the two ends where vias led down. The splice then joins
+the branches to the kept wiring, trims branch wire laid along a kept wire,
+splits kept wires at the joints and cuts back a freed wire's end that leads
+nowhere. A net's name is not part of a mask, so ``scripts/layer_changes``
+now counts a net as changed on a layer only where it has wiring that no
+net of the other layout has there, as the sign-off frozen check does.
+
+``make b2-eco`` on this tree's B1, four threads:
+
+.. code-block:: text
+
+   hold_wiring: eco_net_19 is routed through the freed wiring of eco_net_132, 1.00 times its straight length
+   hold_wiring: eco_spare_2 is routed through the freed wiring of eco_net_80, 1.05 times its straight length
+   hold_wiring: 47752 nets held as special wiring, 739 left to route (154 changed, 46 of them branched from
+   their kept wiring, 2 routed through freed wiring above the top layer)
+   setup_slow_after_ps 78.0
+   hold_fast_after_ps 5.4
+   drc_violations 0
+   layers changed: M1 M2 M3 M4 M5 V1 V2 V3 V4
+   layers unchanged: M6 M7 M8 M9 V5 V6 V7 V8
+
+==========================  =========================  =========================
+``scripts/layer_changes``   B2 of release 1.1          B2 now
+==========================  =========================  =========================
+M1 to M5                    153, 159, 151, 91, 79      148, 158, 151, 92, 78
+M6, M7                      9, 2                       0, 0
+V5, V6                      9, 2                       0, 0
+M8, M9, V7, V8              0                          0
+==========================  =========================  =========================
+
+Both columns are counted by the new rule. A partial sign-off run on this
+layout (``--only lock,design,frozen,goals,equiv,slack,electrical,structure``)
+passed lock, design, structure, equiv, electrical and slack (setup +100.3 ps
+at SS, hold +5.1 ps at FF), frozen with 14 of 14 items (V5 to M9: 0 changes)
+and the four cell goals at 0. The goals of hit latency, lookups per cycle
+and die area found no figure, as bench and placement were not in that run. ``signoff/mmu-b2.toml`` now
+freezes V5 to M9, and ``eco/b2_eco.mk`` fails the stage when any of them
+changes. A patch whose freed wiring no net can take over will stop it
+there, and then M6 and V5 have to come out of both lists again.
+
+Router DRC of the final layout
+------------------------------
+
+The route session checks only the changed nets, and there the others are
+special wiring. The finishing session now runs the router's DRC over the
+whole final layout into ``reports/eco_drc.rpt``, records the count as
+``drc_violations`` in ``reports/eco_summary.txt``, runs the wiring check of
+the route session again on the spliced layout, and fails on any violation,
+on a check that leaves no result, or on a wiring fault. A failed finishing
+session or layer comparison removes ``9_final.odb`` so that make redoes the
+stage. The stage uses the router's own count, so it has no bad case of its
+own. On this tree's B2 the count is 0 and the wiring check finds 0 faults.
+The route session's own report still lists 4 violations, between branches
+or kept wires and other nets as special wiring reads them, and the whole
+layout does not have them.
+

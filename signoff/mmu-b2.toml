@@ -15,13 +15,14 @@ def = "$build/9_final.def"
 gds = "$build/9_final.gds"
 
 # A metal-only change: every cell of B1, fill included, stays where it is
-# with its master, and M8, M9 and their vias stay as B1 has them, with the
-# pins, outline and clock tree. The changed nets are routed on M2 to M5, but
-# the few that had wire on M6 and M7 lose it there, so those layers change.
+# with its master, and M6 to M9 and the vias from V5 up stay as B1 has them,
+# with the pins, outline and clock tree. The changed nets are routed on M2 to
+# M5. A net that only gains pins keeps its wiring, and the wire above M5 of a
+# net that is routed anew is taken over by another changed net.
 [frozen]
 start = "$b1/9_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "base_layers"]
-layers = ["V7", "M8", "V8", "M9"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
 reason = "B2 reconnects spare cells of the B1 base: it adds and removes no cell and leaves the mesh alone"
 
 [[goal]]
