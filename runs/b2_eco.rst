@@ -138,9 +138,11 @@ One kept wire as the pin, the rest as blockages        889 violations, nearly al
                                                        holds to wider rules than wire
 One kept wire as the pin, the rest as special          1,658 violations: cut-off pieces under the area rule, and the pin
 wiring of a net of its own                             touching the vias at the wire's ends
-The same, with the net's old pins on the kept          4 violations left in the session and 0 over the spliced layout, but
-net, and the pin stopping three widths short of        70 wiring faults where a branch runs along the kept wire or lands
-wire ends that stay                                    inside it
+The same, with the net's old pins on the kept net      102 violations, nearly all the area rule at vias left alone at the
+and the pin four widths short of the wire's ends       ends of the wire
+The same, with six widths of each end of the wire      4 violations left in the session and 0 over the spliced layout, but
+kept, three widths away from the pin                   70 wiring faults where a branch runs along the kept wire or lands
+                                                       inside it
 The splice trims branch wire that runs along kept      0 violations, 0 wiring faults; M7 and V6 held, M6 and V5 changed
 wire and splits kept wire at each joint                on the 2 nets that lose a pin
 The 2 nets' wire on M5 and above left in place, cut    0 violations, but 14 dead ends (wiring check)
@@ -190,15 +192,20 @@ V5, V6                      9, 2                       0, 0
 M8, M9, V7, V8              0                          0
 ==========================  =========================  =========================
 
-Both columns are counted by the new rule. A partial sign-off run on this
-layout (``--only lock,design,frozen,goals,equiv,slack,electrical,structure``)
-passed lock, design, structure, equiv, electrical and slack (setup +100.3 ps
-at SS, hold +5.1 ps at FF), frozen with 14 of 14 items (V5 to M9: 0 changes)
-and the four cell goals at 0. The goals of hit latency, lookups per cycle
-and die area found no figure, as bench and placement were not in that run. ``signoff/mmu-b2.toml`` now
+Both columns are counted by the new rule. ``signoff/mmu-b2.toml`` now
 freezes V5 to M9, and ``eco/b2_eco.mk`` fails the stage when any of them
 changes. A patch whose freed wiring no net can take over will stop it
 there, and then M6 and V5 have to come out of both lists again.
+
+A partial sign-off run on this layout (``--only
+lock,design,frozen,goals,equiv,slack,electrical,structure``) passed lock,
+design, structure, equiv, electrical and slack (setup +100.3 ps at SS, hold
++5.1 ps at FF), frozen with 14 of 14 items (V5 to M9: 0 changes) and the
+four cell goals at 0. The goals of hit latency, lookups per cycle and die
+area found no figure, as bench and placement were not in that run. A
+second run (``--only lock,placement,bench,goals``) passed placement, bench
+(16 of 16) and those three goals (5 cycles, 1.0 lookup per cycle, 38,602
+um2 of die). The DRC and LVS checks of sign-off were not run on it.
 
 Router DRC of the final layout
 ------------------------------
