@@ -54,4 +54,14 @@ set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max 300 [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
 
-source constraints/mmu_resets.sdc
+# RESETS
+# rst_n and axi_aresetn are asynchronous at the port and enter two-flop
+# synchronizers. The wire to the first stage gets a bound of one period of
+# its clock in place of a budget, and no hold check, because the second stage
+# resolves the timing.
+set_input_delay 0 -clock clk [get_ports rst_n]
+set_input_delay 0 -clock axi_clk [get_ports axi_aresetn]
+set_max_delay 1000 -ignore_clock_latency -from [get_ports rst_n]
+set_false_path -hold -from [get_ports rst_n]
+set_max_delay 2000 -ignore_clock_latency -from [get_ports axi_aresetn]
+set_false_path -hold -from [get_ports axi_aresetn]
