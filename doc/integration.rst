@@ -2,7 +2,9 @@ Integration notes
 =================
 
 ``mmu`` is a flat hard block of 232.47 x 166.05 um on ASAP7, delivered in three
-steppings, A0, B1 and B2, with the same outline, pins, clocks and power grid. One
+steppings, A0, B1 and B2, with the same outline, pins, clocks and power grid,
+and in a 1 GHz grade, ``mmu-1g``, which has B2's function and the same
+outline, pins and grid on a layout of its own (see the last section). One
 block sits beside each core's L1 TLBs. This note gives what the chip needs to
 place, clock, power, time and test it. The behaviour at the ports is in
 ``doc/interface.rst``, and the figures below come from the sign-off runs named
@@ -128,8 +130,10 @@ Views
 -----
 
 ``make views`` builds the views of A0 in ``build/flow/views``,
-``make b1-views`` those of B1 in ``build/b1/views`` and ``make b2-views``
-those of B2 in ``build/b2/views``, from the routed databases.
+``make b1-views`` those of B1 in ``build/b1/views``, ``make b2-views``
+those of B2 in ``build/b2/views`` and ``make 1g-views`` those of the 1 GHz
+grade in ``build/1g/views``, from the routed databases. The 1 GHz grade's
+functional constraints are ``mmu_1g_func.sdc`` in place of ``mmu_func.sdc``.
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +205,80 @@ for later steppings. B2 uses 77 of the 407 gates and flops: 16 inverters,
 8 NAND2, 11 NOR2, 11 AOI21, 11 OAI21, 9 AOI22, 10 buffers and one flop on
 ``clk``, in 15 of the 33 clusters. No XOR2 or delay cell was used, and 36 flops on
 ``clk`` and the one on ``axi_clk`` stay free.
+The 1 GHz grade
+---------------
+
+``mmu-1g`` is B2's function laid out on a base of its own for the core's
+1 GHz grade. It has B2's ports, registers and behaviour, including
+``CTRL.DOUBLE_HIT_OFF`` and stepping 2 in ``ID``, and A0's outline, pin
+edges, macro places, power grid and fill-bus stage, so its abstract takes
+the same slot in the core floorplan. Its layout is its own, so its netlist,
+parasitics, timing models and GDS replace none of B2's. ``make 1g-gds`` and
+``make 1g-views`` build it in ``build/1g``.
+
+``clk`` runs at 1 GHz at SS (0.63 V, 100 C) and ``axi_clk`` at 500 MHz,
+still ``clk`` divided by two in phase. Shift stays at 100 MHz. The port
+budgets keep the share of the period that the 800 MHz grade gives each
+interface, from the mean clock arrival at the port registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Input
+     - Output
+   * - L1 ports (``clk``)
+     - 400 ps
+     - 400 ps
+   * - Walk port (``clk``)
+     - 544 ps
+     - 544 ps
+   * - Invalidations (``clk``)
+     - 448 ps
+     -
+   * - Fill bus (``clk``)
+     - 500 ps
+     - 500 ps
+   * - AXI4-Lite (``axi_clk``)
+     - 900 ps
+     - 900 ps
+
+The constraints are ``mmu_1g_func.sdc`` for the functional mode and the
+shared ``mmu_shift.sdc``, ``mmu_common.sdc`` and ``mmu_resets.sdc``. The
+reset wires to the synchronizers are bounded at 1,000 and 2,000 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1g
+     - B2 at 800 MHz
+   * - ``clk`` mean arrival at the registers, SS / TT / FF
+     - 279.4 / 213.0 / 175.3 ps
+     - 276.2 / 208.7 / 170.8 ps
+   * - ``axi_clk`` mean arrival, SS / TT / FF
+     - 310.7 / 230.0 / 182.5 ps
+     - 308.5 / 228.4 / 181.1 ps
+   * - Worst setup slack at SS, hold at FF
+     - +55.1 ps, +4.6 ps
+     - +100.3 ps, +5.1 ps
+   * - Port register skew, clock slew at TT
+     - 14.2 ps, 31.1 ps
+     - 18.1 ps, 29.8 ps
+   * - Power at TT on the workload (estimate)
+     - 83.8 mW (macros 69.9 mW)
+     - 67.1 mW (macros 56.2 mW)
+   * - Static drop, worst rail (estimate)
+     - 11.5 mV (1.64%)
+     - 9.8 mV (1.40%)
+
+The figures are from ``runs/signoff_1g_1.rst``. The macro power takes the
+specification's figures times 1.25 (3.75 mW per 256x128 and 1.5 mW per
+128x64 macro) with their Liberty power at 1 GHz, so power, drop and every
+timing figure through the SRAMs are estimates. The block's drop is 1.64% of
+the 2.5% budget under the same bump assumption as the 800 MHz grade.
+
+The 1g base carries its own spare fabric of 484 cells (1.00% of 48,345
+placed cells) in the 33 cluster sites of A0's floorplan, 38 of them scan
+flops (37 on ``clk``, one on ``axi_clk``), none used. Its eight scan chains
+hold 1,347 to 1,348 flops each.

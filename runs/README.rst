@@ -273,6 +273,24 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - as signoff_11
+   * - `grade_1g_study <grade_1g_study.rst>`_ (1g)
+     - 428d778 with the B1 and B2 patches
+     - GDS at 1 GHz, A0's settings
+     - +49.1 (A0 at 1 GHz: -76.2)
+     - 0 (A0: -6,943)
+     - +5.1
+     - 0
+     -
+     - 47,856 cells as the flow counts them, 54.7%
+   * - `signoff_1g_1 <signoff_1g_1.rst>`_ (1g)
+     - 428d778 with the B1 and B2 patches
+     - sign-off, all checks but record passed (no row yet)
+     - +55.1
+     - 0
+     - +4.6
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,800 um2, 54.7%
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
