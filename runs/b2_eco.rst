@@ -205,7 +205,11 @@ four cell goals at 0. The goals of hit latency, lookups per cycle and die
 area found no figure, as bench and placement were not in that run. A
 second run (``--only lock,placement,bench,goals``) passed placement, bench
 (16 of 16) and those three goals (5 cycles, 1.0 lookup per cycle, 38,602
-um2 of die). The DRC and LVS checks of sign-off were not run on it.
+um2 of die). A third (``--only lock,routing,antenna``) passed routing: 0
+of 48,431 signal nets open, 0 shorts, 0 rule violations; antenna has no
+rules in the kit. A fourth (``--only lock,lvs``) passed LVS, 7 of 7 items,
+0 of 48,433 nets open and 0 shorts in the GDS. The DRC check of sign-off,
+the kit's deck over sampled windows, was not run on this layout.
 
 Router DRC of the final layout
 ------------------------------
