@@ -179,8 +179,8 @@ a double hit is answered at c+5 with the larger page, as in A0, and still
 sets ``STATUS.DOUBLE_HIT``. Software sets the bit to turn the B1 rule off
 and clears it to return to it; a write applies to lookups accepted from four
 cycles before the write response on. B2 is made from B1's base with spare cells alone: no cell
-is added, removed, moved or resized, the fill stays, and M8, M9, V7 and V8
-are B1's, so a B2 spin pays for M1 to M7 and V1 to V6.
+is added, removed, moved or resized, the fill stays, and M6 to M9 and V5 to
+V8 are B1's, so a B2 spin pays for M1 to M5 and V1 to V4.
 
 The views of the three steppings replace each other one for one. Their
 timing differs little: the worst setup slack at SS is 122.0 ps in A0 and

@@ -731,7 +731,7 @@ B2 adds ``CTRL.DOUBLE_HIT_OFF``, which answers double hits as A0 does (doc/inter
 
 B2 is made on B1's routed database without a new cell, so that only metal masks change. ``scripts/eco_patch`` finds the patch between B1's routed netlist and the synthesized B2 copy as it does for B1. ``scripts/spare_map`` then rebuilds each new cell from the spare kinds, for the least depth first and the fewest spares second, takes each cell's spares from one cluster within 90 um, turns the new register into a free spare flop of its clock, buffers long or heavy nets with spare buffers, and leaves a removed cell in place with its output cut. ``flow/eco_metal.tcl`` reconnects the spares on B1's database. The changed nets are then routed in a session of their own (``flow/eco_metal_route.tcl``), which reads the layout with every other net as special wiring, so that the router neither moves them nor reaches above M5, and ``scripts/hold_wiring`` splices the new wires back. ``flow/eco_metal_finish.tcl`` times the result, writes it out and fails on any cell added, removed, resized or moved. ``scripts/layer_changes`` compares the wiring with B1's layer by layer.
 
-The patch touches six endpoints: the new register, the four c+3 hit registers and the read data of ``CTRL`` bit 2 and of the ``ID`` stepping. In cells it is 24 new cells and 11 cells whose outputs are cut. On spares it takes 77: 57 for the logic and the flop and 20 buffers and inverters on the long nets, the new flop's output among them, in 15 of the 33 clusters. 154 nets are routed again. M6 and M7 change on the 9 and 2 existing nets that gain a spare input and had wire there, because a changed net is routed anew; M8, M9, V7 and V8 stay as B1 has them (runs/b2_eco.rst, runs/signoff_11.rst).
+The patch touches six endpoints: the new register, the four c+3 hit registers and the read data of ``CTRL`` bit 2 and of the ``ID`` stepping. In cells it is 24 new cells and 11 cells whose outputs are cut. On spares it takes 77: 57 for the logic and the flop and 20 buffers and inverters on the long nets, the new flop's output among them, in 15 of the 33 clusters. 154 nets are routed again, on M2 to M5. A changed net that only gains pins keeps its wiring, and its new pins are routed as branches to its kept wires. The wire above M5 of a net that must be routed anew is taken over by a changed net of two pins that runs the same way. M6 to M9 and V5 to V8 therefore stay as B1 has them, and a B2 spin changes M1 to M5 and V1 to V4 (runs/b2_eco.rst).
 
 On the spare base the B1 patch adds 138 cells, removes 6 and resizes 3 A0 cells that drive changed nets, where the stage's repair needed a stronger driver, and moves none (runs/signoff_11.rst).
 
