@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's. Row 34 is the change that the ECO's cell count called for, and rows 35 to 41 come from a review of that change, made the same way. Rows 42 to 53 come from a review of the B2 switch, made from the statement of work and the specification alone; their bench cases are the B2 scenarios of tb/README.rst in the B2 copy (``make b2-sources``), run on the B2 RTL and, to see them fail, on B1's.
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's. Row 34 is the change that the ECO's cell count called for, and rows 35 to 41 come from a review of that change, made the same way. Rows 42 to 53 come from a review of the B2 switch, made from the statement of work and the specification alone; their bench cases are the B2 scenarios of tb/README.rst in the B2 copy (``make b2-sources``), run on the B2 RTL and, to see them fail, on B1's. Rows 54 to 62 come from a review of the 1 GHz grade's section of the plan, made from the statement of work, the grade's limits and the plan alone, and their "covered by" is a flow or sign-off run (for example runs/grade_1g_study.rst and runs/signoff_1g_1.rst) or none.
 
 .. list-table::
    :header-rows: 1
@@ -331,3 +331,57 @@ The plan was reviewed against the statement of work before any design work, by w
      - Such a lookup updates none.
      - none directed
      - not run
+   * - 54
+     - The 1g spare paragraph counted one spare for each gate of a fix, but the spare mapper builds each new cell from the spare kinds and buffers long nets. B2's 24 new cells took 77 spares (57 for the logic and the flop, 20 buffers and inverters) in 15 of the 33 clusters, so four clusters hold a fix of about 13 new cells rather than 40 gates, and B2 alone is more than one unit.
+     - moderate
+     - The fabric stays at about 1% of the placed cells, as the plan's Targets and the ECO section of the statement of work set it, and a fabric of 2.5 to 3% is not taken. The plan now says what the fabric covers at B2's rate of about three spares a new cell: the four nearest clusters hold a fix of about 13 new cells and 4 flops, and a fix of about 40 new cells draws about 13 units, which the spare mapper takes from clusters up to 90 um away, with longer wires, as B2 drew on 15 clusters.
+     - runs/b2_eco.rst (B2's 77 spares)
+     - not run for a 40-cell fix
+   * - 55
+     - The plan said that the floorplan script computes the outline from the netlist, but since the die-area goal was locked the die (232.47 x 166.05 um) and the core are fixed figures in flow/settings.tcl. The 1g netlist therefore does not size its own outline, and its starting utilization was not given.
+     - moderate
+     - Core outline now says that the outline was computed so at RTL freeze and is fixed in the settings. The 1g section says that the grade takes A0's die and core as fixed, that its starting utilization is 52.1% (6,993 um2 of cells after scan and 12,680 um2 of macros in the 230.31 x 163.89 um core), and that the target check accepts 51.5 to 52.5%, since the target is given to the unit.
+     - ``scripts/check_targets`` on the first 1g layout (runs/signoff_1g_1.rst)
+     - pass: 52.1%
+   * - 56
+     - The 1g port rows kept the port register's offset from the mean clock arrival and the 5% derate on its clock branch. With the 30 ps offset that the plan allows, the walk port outputs keep about 285 ps, not 315 ps, and the fill stage's clock gate, whose flops may lie 30 ps early, sees the clock up to 80 ps early and keeps about 296 ps, not 325 ps.
+     - moderate
+     - Each port row now loses up to its register's offset (held within 30 ps) and the derate on its clock branch (about 16 ps of a 323 ps arrival). The tightest rows are restated with the 30 ps taken off: walk port outputs about 285 ps, the fill stage's clock gate about 296 ps, fill register to fill bus out about 327 ps and walk port inputs about 338 ps.
+     - sign-off setup slack and port-skew checks (runs/signoff_1g_1.rst)
+     - pass: ``walk_rsp_id`` +55.1 ps, port skew 14.2 ps at SS
+   * - 57
+     - Flop-to-flop rows and the row between ``clk`` and ``axi_clk`` took off no tree skew and no clock derate. The two trees share no branch inside the block, so a crossing can lose about 61 ps (28.7 ps of skew and about 32 ps of derate at SS).
+     - minor
+     - The plan adds that flop-to-flop paths lose up to the tree's skew (a 24.7 ps span at SS) and the derate on the branches that their ends do not share, and that the crossing row keeps about 744 ps.
+     - sign-off setup slack (runs/grade_1g_study.rst, runs/signoff_1g_1.rst)
+     - pass: crossing paths +471.9 ps in A0's layout at 1 GHz, AXI4-Lite read data +310.2 ps in the 1g layout
+   * - 58
+     - B1's 1 GB clock-gate enable was given about 650 ps, a budget that takes a flop's 30 ps of setup where the gate needs 65 ps.
+     - minor
+     - Restated as (1,000 - 40 - 85 - 65) / 1.05 - 140 = about 631 ps.
+     - runs/grade_1g_study.rst (path classes)
+     - pass: +120.3 ps in the 1g layout
+   * - 59
+     - The c+2 sentence said that the compare takes about 315 ps of the row's 655 ps at +311.4 ps of slack, which leaves about 344 ps, and it put the +207.5 ps worst end of the compare registers on the compare's tag side, though that path starts at a flop, not at a macro.
+     - minor
+     - Both sentences corrected: the read and the compare take about 344 ps, and the worst end of the compare registers starts at a flop and falls in the flop-to-flop row.
+     - runs/grade_1g_study.rst (path classes: macro read to c+2 compare, c+2 compare registers from any start)
+     - pass: +311.4 ps and +207.5 ps in the 1g layout
+   * - 60
+     - 1.2% of the 48,345 placed cells is 580 spares, not the 484 that the plan gave, so the share did not reproduce the counts.
+     - minor
+     - Both spare sections now say that flow/spares.tcl takes 1.2% of the cells placed when it runs, after the timing-driven global placement and before repair and the trees. In 1g that is about 40,500 cells and 486 spares, which in whole units give 38 units and 484 spares, 1.00% of the 48,345 placed cells of the routed layout.
+     - ``scripts/check_targets`` on the first 1g layout (runs/grade_1g_study.rst)
+     - pass: 484 spares, 1.00%
+   * - 61
+     - The Spare cells section said that a site on the 44 um grid reaches about 24 um. Such a grid reaches about 31 um in the open and about 30 um in the 40 um strips.
+     - minor
+     - Reworded: the 33 clusters come from the sites added at the farthest point until no point is farther than 24 um.
+     - ``scripts/check_targets`` reach check on the first 1g layout (runs/grade_1g_study.rst)
+     - pass: 24.7 um at most, 33 clusters
+   * - 62
+     - The cell power scaled 10.9 mW by 48,345 / 45,767, two counts on different bases, and added a line of SLVT leakage that the 10.9 mW already holds.
+     - minor
+     - One basis, the flow's counts (47,856 against 45,278, a ratio of 1.057), gives 10.9 x 1.25 x 1.057 = 14.4 mW. The SLVT line is gone, since the extra SLVT cells add under 0.02 mW. The plan now sets the first 1g sign-off run's power and drop beside the estimate.
+     - sign-off power and IR checks (runs/signoff_1g_1.rst)
+     - 83.8 mW (macros 69.9 mW, leakage 1.6 mW) against 84.6 mW estimated, drops of 1.64% (11.5 mV) on VDD and 1.03% (7.24 mV) on VSS, all estimates because of the macros

@@ -256,7 +256,7 @@ The starting utilization counts standard cells (after scan) and macros over the 
 - the die height h solves (1.4 h - 2m) (h - 2m) = A, and the die width is 1.4 h,
 - the core is W = 1.4 h - 2m wide and H = h - 2m high, after rounding H to whole rows (0.27 um) and W to whole sites (0.054 um).
 
-We expect S between 8,000 and 10,000 um2. The first synthesis replaces this estimate, and with it every figure in the table below. The floorplan script computes the outline from the netlist in the same way.
+We expect S between 8,000 and 10,000 um2. The first synthesis replaces this estimate, and with it every figure in the table below. At RTL freeze the outline was computed in the same way from the netlist, and flow/settings.tcl now holds the die and the core as fixed figures.
 
 .. list-table::
    :header-rows: 1
@@ -743,9 +743,9 @@ The block ships in 64 copies, so a fix after tape-out should cost metal masks on
 - B2, one control bit that turns the B1 rule off: one flop on ``clk`` with its write enable, reset and read-back, a gate on the c+3 drop and the changed ``ID`` constant, about ten gates in the west strip and at the channel mouths.
 - A fix of about 40 gates and 4 flops anywhere in the standard-cell area, placed within about 50 um of its logic, so that its wires stay short enough for the routing layers that a metal fix may change.
 
-The fabric is built from units. A unit holds two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AOI22x1``, an ``XOR2x1``, a ``BUFx2``, an ``HB2xp67`` delay cell and one ``SDFHx1`` scan flop, all in RVT. The kit has no mux cell, so a mux is an ``AOI22`` with an inverter. The buffer and the delay cell serve slew and hold repair on the changed nets, since a metal fix cannot add a cell. Each cluster holds one unit and a ``TIELO`` and a ``TIEHI`` cell, whose nets hold every spare input, and what is left of 1.2% of the placed cells goes in whole units to the clusters with the most placed cells around them.
+The fabric is built from units. A unit holds two ``INVx2``, a ``NAND2x1``, a ``NOR2x1``, an ``AOI21x1``, an ``OAI21x1``, an ``AOI22x1``, an ``XOR2x1``, a ``BUFx2``, an ``HB2xp67`` delay cell and one ``SDFHx1`` scan flop, all in RVT. The kit has no mux cell, so a mux is an ``AOI22`` with an inverter. The buffer and the delay cell serve slew and hold repair on the changed nets, since a metal fix cannot add a cell. Each cluster holds one unit and a ``TIELO`` and a ``TIEHI`` cell, whose nets hold every spare input. What is left of 1.2% of the cells placed when the fabric is inserted, after the timing-driven global placement and before repair and the clock trees, goes in whole units to the clusters with the most placed cells around them. Repair and the trees add cells after that, which leaves the fabric at about 1% of the routed layout's cells.
 
-Clusters are placed by ``flow/spares.tcl`` after the timing-driven global placement. It samples the rows every 2 um, less the macros and their halos, lays sites on a 44 um grid, moves each site to the centre of the points that it serves (three rounds, each site then put on its nearest point) and adds a site at the farthest point until no point is more than 24 um from a site. A site at that pitch reaches about 24 um, so the standard-cell area needs 33 clusters, two for each channel between the macros and the rest in the strips. Every spare is named ``spare_NN_KIND_K`` (``spare_NN_tielo`` and ``spare_NN_tiehi`` for the ties), so the ECO and the checks find them by name. A cluster that lands in the fill stage's region joins its placement group, since the legalizer keeps all other cells out of it.
+Clusters are placed by ``flow/spares.tcl`` after the timing-driven global placement. It samples the rows every 2 um, less the macros and their halos, lays sites on a 44 um grid, moves each site to the centre of the points that it serves (three rounds, each site then put on its nearest point) and adds a site at the farthest point until no point is more than 24 um from a site. A site of the 44 um grid alone reaches about 31 um in the open and about 30 um in the 40 um strips, and the sites added at the farthest points bring the standard-cell area to 33 clusters, two for each channel between the macros and the rest in the strips. Every spare is named ``spare_NN_KIND_K`` (``spare_NN_tielo`` and ``spare_NN_tiehi`` for the ties), so the ECO and the checks find them by name. A cluster that lands in the fill stage's region joins its placement group, since the legalizer keeps all other cells out of it.
 
 Spare flops follow the register count of each clock: 90 of the 10,732 functional registers are on ``axi_clk``, which gives one spare on that tree, in the cluster nearest the AXI4-Lite logic, and the others on ``clk``. Each spare flop's ``CLK`` is on its clock port's net before the tree is built, so the tree builder takes it as a sink like any other flop, and it joins the scan chain after the nearest register of its clock whose scan output feeds another register, in the chain with the fewest spares so far. The chains stay within 0.15% of each other.
 
@@ -883,7 +883,9 @@ The rows and the method are those of Timing budgets, with the same flop (85 ps f
      - 845
      - 805
 
-The uncertainty and the flop and macro times do not shrink with the clock, so every row loses more than its 20% share. Flop-to-flop paths keep 805 ps after the derate, and the c+2 row 655 ps. The port rows got tightest: 315 ps at the walk port outputs, 357 ps from the fill register to the fill bus out and 368 ps at the walk port inputs, and the fill stage's clock gate keeps about 325 ps once its early clock (about 50 ps) is taken off. The AXI4-Lite rows keep over 900 ps.
+The uncertainty and the flop and macro times do not shrink with the clock, so every row loses more than its 20% share. Flop-to-flop paths keep 805 ps after the derate, less the tree's skew between their ends (the flops of the first 1g layout span 24.7 ps at SS, runs/grade_1g_study.rst) and the 5% derate on the branches that the two ends do not share. The c+2 row keeps 655 ps. The ``clk`` and ``axi_clk`` trees share no branch inside the block, so a crossing between them can lose about 61 ps (28.7 ps of skew and about 32 ps of derate at SS in the same layout), and that row keeps about 744 ps. The AXI4-Lite rows keep over 900 ps.
+
+A port row also loses its register's offset from the mean clock arrival, up to the 30 ps that we hold the port registers to, and the 5% derate on that register's clock branch (about 16 ps of the 323 ps mean arrival at SS). With the 30 ps taken off, the tightest rows are the walk port outputs at about 285 ps, the fill stage's clock gate at about 296 ps, the fill register to the fill bus out at about 327 ps and the walk port inputs at about 338 ps. The gate row takes off 80 ps, because the gate sees the clock about 50 ps before its flops and those flops may lie 30 ps early of the mean. The first 1g sign-off run measured 14.2 ps of port skew at SS (runs/signoff_1g_1.rst).
 
 Path classes
 ~~~~~~~~~~~~
@@ -952,9 +954,9 @@ We timed the routed layouts of A0 (release 1.1) and of B2 (its ECO on that base)
 Slacks are in ps at SS. Figures that cross a macro are estimates, since its Liberty is typical only. The flow's own extraction of the 1g layout gives +49.1 ps on the same ``walk_rsp_id`` path.
 
 - ``walk_rsp_id`` into the walk response registers was A0's worst path at 800 MHz and stays the grade's worst. It is a walk port input, which keeps 368 ps, so it loses only 250 - 136 = 114 ps, and A0's layout already misses by 0.1 ps. ``walk_rsp_id`` selects the owning walker's entry choice and hash key (``vsid``, ``pidx``) ahead of the register, about 280 ps from the pin to the register. The 1g layout meets it with +52.6 ps, with SLVT cells in that select, and the line itself still lands in a register before any walker looks at it.
-- B1's link bit into the 1 GB clock-gate enable runs from the miss queue's ``current`` register through the ECO's cells to a gate that sees the clock about 140 ps before the flops that launch it, so the enable has about 650 ps of the flop-to-flop 805 ps. On B2's base at 1 GHz it misses by 172.0 ps, because the ECO placed its cells beside A0's frozen logic, and A0's own enable of that gate keeps only +9.0 ps. In the 1g base the B1 and B2 logic is synthesized and placed with the rest, and the same enable meets with +120.3 ps. The gate stays near the root of its subtree, as the clock plan asks, and pays for that with its enable's time.
+- B1's link bit into the 1 GB clock-gate enable runs from the miss queue's ``current`` register through the ECO's cells to a gate that sees the clock about 140 ps before the flops that launch it. With the gate's 65 ps of setup, the enable has (1,000 - 40 - 85 - 65) / 1.05 - 140 = about 631 ps. On B2's base at 1 GHz it misses by 172.0 ps, because the ECO placed its cells beside A0's frozen logic, and A0's own enable of that gate keeps only +9.0 ps. In the 1g base the B1 and B2 logic is synthesized and placed with the rest, and the same enable meets with +120.3 ps. The gate stays near the root of its subtree, as the clock plan asks, and pays for that with its enable's time.
 - The c+1 macro inputs lose 250 ps and the c+1 row keeps 781 ps. A0's layout keeps +2.2 ps. B2 misses by 74.3 ps on the marked refill's write enable, B1's logic again, and the 1g layout meets the class with +163.1 ps.
-- The macro read to the c+2 compare keeps over 300 ps in every layout. In the 1g layout the compare takes about 315 ps of the row's 655 ps (+311.4 ps), so the c+2 stage needs nothing. Its worst end is the tag side of the compare (+207.5 ps in the 1g layout).
+- The macro read to the c+2 compare keeps over 300 ps in every layout. In the 1g layout the read and the compare take about 344 ps of the row's 655 ps (+311.4 ps), so the c+2 stage needs nothing. The worst end of the compare registers (+207.5 ps in the 1g layout) is on a path that starts at a flop, not at a macro, and so falls in the flop-to-flop row.
 - The c+4 merge, a flop-to-flop path with 805 ps, keeps only +47.8 ps in A0's layout, from the 1 GB hit register through the size priority to the response registers. The 1g netlist, synthesized for 1,000 ps, gives +191.7 ps at the response registers and +129.3 ps at the pseudo-LRU update.
 - The walkers hold most of the failing ends of A0's layout at 1 GHz (335 in all, 122 of them walk cache valid bits and 63 ``read_address`` bits). The address arithmetic from ``table_page`` to ``read_address`` is a chain of full adders, about 880 ps of logic against the row's 805 ps and already on SLVT, so it needs a netlist built for the new period rather than repair on A0's. The 1g synthesis reached its 1,000 ps target with 0 ps to spare by its own estimate, and the placement repair took the layout from -406.9 ps, at a walk cache valid bit, to +35.8 ps. The 1g layout meets ``read_address`` with +77.3 ps, the walk cache valid bits with +73.4 ps and the guest-to-host cache valid bits with +111.7 ps.
 - AXI4-Lite read data has the most room: +348.2 ps into ``axi_rdata`` from ``axi_araddr``, +471.9 ps across from the ``clk`` register block over one ``clk`` period and +846.9 ps at the ``axi_rdata`` outputs in A0's layout. B2 misses by 9.7 ps on the read-back of ``CTRL`` bit 2, which runs from a spare flop through spare gates and buffers in five clusters. The 1g base has no such path and keeps +412.3 ps.
@@ -969,7 +971,7 @@ Figures of the first 1g layout here and below are from runs/grade_1g_study.rst.
 - Threshold voltages. The repair swaps threshold voltage by slack, so SLVT goes only where a path is short of time. We plan about 5% SLVT, against the 35% limit, because that is what the first 1g layout needed to close: 4.9% (2,373 of 48,345 cells) and 9.4% LVT, against 3.7% SLVT in A0. We set no lower cap of our own. In the kit's typical Liberty the mean SLVT cell leaks 9.4 nW against 0.1 nW for RVT, so even the whole 35% would cost under 0.2 mW at TT, and the limit, not power, bounds the share.
 - Sizing. The placement repair of the first layout resized 26,324 cells (9,512 up, 5,274 down, 11,538 by threshold voltage) and added 709 buffers. The routed utilization is 54.7%, against 54.2% in A0.
 - Port registers stay where A0 has them, beside their pins: the walk port registers in the north strip, the L1 registers in the south strip, the fill stage in the middle third of the west strip and the invalidation and AXI4-Lite registers at the west edge. Inputs go into registers with at most a select in front, and outputs leave from flops. Their clocks stay within 30 ps of the mean arrival.
-- Floorplan. No change is needed inside the fixed outline and edges. The first 1g layout used A0's outline, macro places, 14.1 um channels, strips and pin edges, routed with no overflow, and its worst paths are logic depth in the walkers and the walk port decode, not wire.
+- Floorplan. The grade takes A0's die (232.47 x 166.05 um) and core (230.31 x 163.89 um) as they stand in flow/settings.tcl, and needs no change inside them or at the edges. Its starting utilization is 52.1%, from 6,993 um2 of cells after scan and 12,680 um2 of macros in that core (``scripts/check_targets`` on the first 1g layout, runs/signoff_1g_1.rst). The 52% target is given to the unit, so the check accepts 51.5 to 52.5%. The first 1g layout used A0's macro places, 14.1 um channels, strips and pin edges, routed with no overflow, and its worst paths are logic depth in the walkers and the walk port decode, not wire.
 - Clock tree. The settings are A0's (leaves of at most 32 pins, a 40 ps slew aim, the macro clock pins on leaves of their own, the ``axi_clk`` root delay). In the first 1g layout ``clk`` reaches its flops at 306.8, 323.3 and 331.5 ps (least, mean, most) at SS, 234.3, 247.0 and 257.7 ps at TT and 192.2, 203.8 and 216.2 ps at FF, and the macros at 324.3 ps on average at SS. ``axi_clk`` arrives at 335.5 ps at SS, 12 ps after the ``clk`` mean, and the worst clock slew at TT is 31.4 ps. The latency is about a third of the period, but a path pays for it only through the 5% derate on the branches that its two ends do not share and, at the unit gates, in the enable's time.
 - Useful skew. We plan none. The tree builder may spend skew on timing within its 30 ps bound (``clock_skew`` in flow/cts.tcl), and the flops of the first 1g layout span 24.7 ps at SS within it.
 
@@ -978,7 +980,7 @@ Size, power and drop
 
 The 1g synthesis gave 40,491 cells and 10,741 registers, against A0's 40,254 and 10,732, which is B1's eight flops and B2's one. Repair and the tree bring that to 48,345 placed cells with the spare fabric in the first 1g layout (47,856 as the flow counts them, against 45,278 for A0), so we expect about 48,000 placed cells and about 5% SLVT.
 
-Power is estimated from A0's 67.1 mW at TT on the workload at 800 MHz (runs/signoff_11.rst). Each macro draws its Liberty power (2.28 mW at 800 MHz) on top of the specification's figure, and sign-off's Liberty power scales with the clock. The cells took the other 10.9 mW in A0, and we scale them with the clock and the cell count.
+Power is estimated from A0's 67.1 mW at TT on the workload at 800 MHz (runs/signoff_11.rst). Each macro draws its Liberty power (2.28 mW at 800 MHz) on top of the specification's figure, and sign-off's Liberty power scales with the clock. The cells took the other 10.9 mW in A0, leakage included, and we scale them with the clock and with the cell count as the flow counts it (47,856 against 45,278, a ratio of 1.057). The SLVT cells beyond A0's share add under 0.02 mW of leakage, which the table leaves out.
 
 .. list-table::
    :header-rows: 1
@@ -993,23 +995,22 @@ Power is estimated from A0's 67.1 mW at TT on the workload at 800 MHz (runs/sign
      - 4 x (1.5 + 2.85) mW
      - 17.4 mW
    * - Cells
-     - 10.9 mW x 1.25 x 48,345 / 45,767
+     - 10.9 mW x 1.25 x 1.057
      - 14.4 mW
-   * - SLVT leakage
-     - 2,373 cells at 9.4 nW
-     - 0.02 mW
    * - Total
      -
      - 84.6 mW, against 67.1 mW
 
-The grid is A0's, so the static drop scales with the current, by 84.6 / 67.1 = 1.26. From A0's 1.40% on VDD and 0.83% on VSS (runs/signoff_11.rst) we expect about 1.8% (12.3 mV) on VDD and 1.05% (7.3 mV) on VSS, against 2.5% (17.5 mV). The worst VDD point stays over the walk cache's macro, whose power rises by the same 1.25. Power and drop are estimates until the 1g sign-off measures them.
+The grid is A0's, so the static drop scales with the current, by 84.6 / 67.1 = 1.26. From A0's 1.40% on VDD and 0.83% on VSS (runs/signoff_11.rst) we expect about 1.8% (12.3 mV) on VDD and 1.05% (7.3 mV) on VSS, against 2.5% (17.5 mV). The worst VDD point stays over the walk cache's macro, whose power rises by the same 1.25. The first 1g sign-off run measured 83.8 mW at TT on the workload (macros 69.9 mW, leakage 1.6 mW) and drops of 1.64% (11.5 mV) on VDD and 1.03% (7.24 mV) on VSS (runs/signoff_1g_1.rst). These remain estimates, since the macros draw only what their Liberty and the specification's figures give.
 
 Spare fabric
 ~~~~~~~~~~~~
 
-The 1g base already holds B2, so its fabric is sized for one change alone: a fix of about 40 gates and 4 flops anywhere in the standard-cell area, within about 50 um of its logic. The unit of Spare cells serves as it is (ten RVT gates, among them a buffer and a delay cell, and one scan flop), since B2's mapping, a change of that kind, drew on every kind but the ``XOR2`` and the delay cell. The reach of 24 um serves too, and on A0's floorplan it gives the same 33 clusters, two in each channel and the rest in the strips. On the first 1g layout four clusters (40 gates and 4 flops) lie within 50 um of 88% of the points of the rows and within 75.5 um of every point, the worst at the core's south-west corner, as on A0 (75.7 um). The spare mapper takes a cell's spares from one cluster within 90 um, so a fix at a corner is still served.
+The 1g base already holds B2, so its fabric serves one later fix. It stays at about 1% of the placed cells, as Targets sets it. The unit of Spare cells serves as it is (ten RVT gates, among them a buffer and a delay cell, and one scan flop), since B2's mapping drew on every kind but the ``XOR2`` and the delay cell. The reach of 24 um serves too, and on A0's floorplan it gives the same 33 clusters, two in each channel and the rest in the strips.
 
-The reach, not the share, sets the count. 33 clusters of one unit and two ties are 429 cells, 0.89% of 48,345, and the 1.2% share adds units where the placed cells are densest. B2's ten gates, which A0's fabric also covers, are 0.02% of the cells, less than one unit, so we keep the share. At 1g's cell count it gives 484 spares, 38 units in 33 clusters with 38 flops (one on ``axi_clk``), 1.00% of the placed cells, no point of the rows farther than 24.7 um from a cluster (``scripts/check_targets`` on the first 1g layout, runs/grade_1g_study.rst).
+A fix takes more spares than it has new cells, because the spare mapper builds each cell from the spare kinds and buffers the long nets. B2's 24 new cells took 77 spares, about three a cell: 57 for the logic and the flop and 20 buffers and inverters, in 15 of the 33 clusters (runs/b2_eco.rst). Counted that way, four clusters (40 gates and 4 flops) hold a fix of about 13 new cells and 4 flops. On the first 1g layout the four nearest clusters lie within 50 um of 88% of the points of the rows and within 75.5 um of every point, the worst at the core's south-west corner, as on A0 (75.7 um). A fix of about 40 new cells draws about 13 units, which the spare mapper takes from clusters up to its 90 um limit, with longer wires, as B2 drew on 15 clusters.
+
+``flow/spares.tcl`` takes 1.2% of the cells placed when it runs, after the timing-driven global placement and before repair and the trees. In the first 1g layout that was about 40,500 cells, or 486 spares. The 33 clusters of one unit and two ties take 429 of them, and the other 57 give five whole units to the clusters where the placed cells are densest. The fabric thus holds 484 spares, 38 units in 33 clusters with 38 flops (one on ``axi_clk``), which is 1.00% of the 48,345 placed cells of the routed layout. No point of the rows is farther than 24.7 um from a cluster (``scripts/check_targets`` on the first 1g layout, runs/grade_1g_study.rst).
 
 Estimates and the runs that replace them
 ----------------------------------------

@@ -19,8 +19,8 @@ Every check passed but record, which had no row of ``mmu-1g`` in
 
 The project's checks passed on the same layout: scan flush (2,760 shift
 cycles), four-state (RTL with the B1 and B2 patches, and the routed
-netlist), targets (SLVT 4.9%, 484 spares, chains 1,347 to 1,348, fill-stage
-flops in the middle third), the floorplan check and the feed points. The
+netlist), targets (starting utilization 52.1%, SLVT 4.9%, 484 spares,
+chains 1,347 to 1,348, fill-stage flops in the middle third), the floorplan check and the feed points. The
 equivalence tool proved the routed netlist equal to the 1g RTL in 24 s.
 
 Figures
@@ -35,15 +35,15 @@ Setup slack, func, SS / TT / FF       +55.1 / +155.6 /        +100.3 / +242.3 /
 Hold slack, func and shift, FF / SS   +4.6 / +21.2 ps         +5.1 / +17.2 ps
 ``clk`` mean arrival, SS / TT / FF    279.4 / 213.0 /         276.2 / 208.7 /
                                       175.3 ps                170.8 ps
-Clock skew, port skew, slew at TT     30.0, 14.2, 31.1 ps     (not recorded), 18.1,
+Skew, port skew (SS), slew (TT)       30.0, 14.2, 31.1 ps     (not recorded), 18.1,
                                                               29.8 ps
 Placed cells, cell area, utilization  48,345, 7,800 um2,      45,899, 7,649 um2,
                                       54.7%                   54.3%
 SLVT share                            4.9%                    3.7%
 Power at TT, workload (estimate)      83.8 mW (macros 69.9,   67.1 mW (macros 56.2)
                                       leakage 1.6)
-Static drop, worst rail (estimate)    11.5 mV, 1.64%          9.8 mV, 1.40%
-Mutants, control mutants              96.7%, 85.0%           96.7%
+Static drop, VDD / VSS (estimate)     1.64% / 1.03%           1.40% / 0.83%
+Mutants, control mutants              96.7%, 85.0%            96.7%
 ====================================  ======================  ======================
 
 The worst setup paths at SS are the walk response's entry choice, from the
