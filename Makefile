@@ -205,11 +205,12 @@ check-power-sources-bad:
 # of the sources. The layouts are made first, each in a make of its own,
 # because a later stepping's stamps hash the earlier one's routed files, and
 # a make that read them before they existed would redo the ECO for the views.
-# The four runs then go side by side, each followed by every project check on
-# its level, each run even when an earlier one fails. The checks take the
-# layout as it is, so a source edited during the run rebuilds nothing under
-# them.
-SIGNOFF_JOBS ?= 4
+# The four runs then go two at a time, each followed by every project check
+# on its level, each run even when an earlier one fails. Four at once ran out
+# of memory in the routing check, whose tiles take about 8 GB each. The
+# checks take the layout as it is, so a source edited during the run rebuilds
+# nothing under them.
+SIGNOFF_JOBS ?= 5
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
 SIGNOFF_CHECKS = check-power-sources check-floorplan checks equiv-final
 
@@ -221,7 +222,7 @@ signoff:
 	$(MAKE) --no-print-directory b1-gds || status=1; \
 	$(MAKE) --no-print-directory b2-gds || status=1; \
 	$(MAKE) --no-print-directory 1g-gds || status=1; \
-	$(MAKE) --no-print-directory -k -j 4 signoff-a0 signoff-b1 signoff-b2 signoff-1g || status=1; \
+	$(MAKE) --no-print-directory -k -j 2 signoff-a0 signoff-1g signoff-b1 signoff-b2 || status=1; \
 	$(MAKE) --no-print-directory b1-views b2-views || status=1; \
 	exit $$status
 
