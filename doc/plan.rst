@@ -756,7 +756,7 @@ With the fabric, A0 has 473 spares among 45,929 placed cells (1.03%): 37 units i
 The 1 GHz grade
 ---------------
 
-The ``mmu-1g`` level is B2's function laid out on a base of its own and closed at 1 GHz at SS (0.63 V, 100 C). Its RTL is rtl/ with the B1 and B2 patches, eco/1g_clocks.patch gives its design.json the new periods, and its bench is B2's. The base keeps A0's outline, macros and their places, pin edges, fill-bus stage, power grid, tree settings and spare fabric. ``make 1g-place`` and ``make 1g-gds`` build it in build/1g from flow/settings_1g.tcl, which sources A0's settings and changes only the functional constraints (constraints/mmu_1g_func.sdc). The limits are signoff/mmu-1g.limits.toml.
+The ``mmu-1g`` level is B2's function laid out on a base of its own and closed at 1 GHz at SS (0.63 V, 100 C). Its RTL is rtl/ with the B1 and B2 patches, eco/1g_design.patch gives its design.json the new periods and names its settings and functional SDC, and its bench is B2's. The base keeps A0's outline, macros and their places, pin edges, fill-bus stage, power grid, tree settings and spare fabric. ``make 1g-place`` and ``make 1g-gds`` build it in build/1g from flow/settings_1g.tcl, which sources A0's settings and changes only the functional constraints (constraints/mmu_1g_func.sdc). The limits are signoff/mmu-1g.limits.toml.
 
 - ``clk`` runs at 1.0 ns and ``axi_clk`` at 2.0 ns, still ``clk`` divided by two and synchronous to it. Shift stays at 10 ns, and the uncertainty at 40 ps for setup and 10 ps for hold.
 - Each interface keeps the share of its clock's period that the 800 MHz budgets give it: L1 ports 400/400 ps, walk port 544/544 ps, invalidations 448 ps, fill bus 500/500 ps and AXI4-Lite 900/900 ps on ``axi_clk``.

@@ -19,3 +19,15 @@ diff -ruN a/design.json b/design.json
      }
    ],
    "reset": {
+@@ -90,9 +90,9 @@
+   ],
+   "platform": "asap7",
+   "flow": {
+-    "config": "flow/settings.tcl",
++    "config": "flow/settings_1g.tcl",
+     "sdc": [
+-      "constraints/mmu_func.sdc"
++      "constraints/mmu_1g_func.sdc"
+     ]
+   },
+   "goal": {
