@@ -250,9 +250,14 @@ clean-flow:
 include model/model.mk
 include eco/b1.mk
 include eco/b2.mk
+include eco/1g.mk
+
+# The B1 and B2 ECO rules stamp their stages with A0's sources, settings and
+# constraints, so they are read at A0's level alone: a make at another level
+# would rewrite their stamps with its own and redo the ECOs at the next make.
+ifeq ($(LEVEL),a0)
 include eco/eco.mk
 include eco/b2_eco.mk
-include eco/1g.mk
 
 # B1 HAND-OFF VIEWS
 # As make views builds them for A0, from the B1 layout.
@@ -269,3 +274,4 @@ $(B1_VIEWS)/$(TOP).lef: $(B1)/9_final.gds $(B1)/9_final.odb $(call stamp,b1_view
 	cp $(B1)/9_final.spef $(B1_VIEWS)/$(TOP).spef
 	cp $(SDC) $(B1_VIEWS)/
 	@ls $(B1_VIEWS)
+endif
