@@ -15,6 +15,22 @@ mmu,setup_slack_ns,0.121997
 mmu,synth_cells,40242
 mmu,timed_endpoints,47516
 mmu,wire_length_um,527182
+mmu-1g,bench_cycles,24853
+mmu-1g,bench_hit_latency_cycles,5
+mmu-1g,bench_lookups_per_cycle,1
+mmu-1g,cell_area_um2,7800.1
+mmu-1g,core_area_um2,37745.5
+mmu-1g,die_area_um2,38601.6
+mmu-1g,excepted_endpoints,8
+mmu-1g,exceptions,10
+mmu-1g,hold_slack_ns,0.004571
+mmu-1g,max_delays_ns,6.75
+mmu-1g,period_ns,1
+mmu-1g,power_mw,83.8039
+mmu-1g,setup_slack_ns,0.05509
+mmu-1g,synth_cells,40479
+mmu-1g,timed_endpoints,47554
+mmu-1g,wire_length_um,515959
 mmu-b1,bench_cycles,24853
 mmu-b1,bench_hit_latency_cycles,5
 mmu-b1,bench_lookups_per_cycle,1
@@ -42,8 +58,8 @@ mmu-b2,exceptions,6
 mmu-b2,hold_slack_ns,0.005065
 mmu-b2,max_delays_ns,3.75
 mmu-b2,period_ns,1.25
-mmu-b2,power_mw,67.127
-mmu-b2,setup_slack_ns,0.100299
+mmu-b2,power_mw,67.1278
+mmu-b2,setup_slack_ns,0.100323
 mmu-b2,synth_cells,40376
 mmu-b2,timed_endpoints,47550
-mmu-b2,wire_length_um,535965
+mmu-b2,wire_length_um,536000
