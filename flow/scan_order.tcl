@@ -8,28 +8,60 @@
 # lockup latch, or at the chain's end, stays where it is.
 set block [ord::get_db_block]
 
-# The next scan input or lockup latch that a net reaches, through buffers,
-# with the net that reaches it.
-proc chain_step {net} {
-  foreach pin [$net getITerms] {
-    if {![$pin isInputSignal]} continue
-    set inst [$pin getInst]
-    set master [[$inst getMaster] getName]
-    set name [[$pin getMTerm] getName]
-    if {([string match SDFH* $master] && $name eq "SI") || ([string match DLL* $master] && $name eq "D")} {
-      return [list $inst $net]
+# The next scan input or lockup latch that a net reaches, through buffers and
+# inverter pairs, with the net that reaches it. Placement's repairs split a
+# register's output with inverter pairs and can leave the scan input behind
+# one. A scan input behind an odd number of inverters is not the chain's next
+# flop, so the walk goes on past it. The inverters passed are noted, so that
+# those that serve only an old scan connection can be taken out.
+set chain_inverters {}
+proc chain_step {net {inverted 0} {depth 0}} {
+  if {$depth > 12} {
+    error "scan order: the chain at net [$net getName] passes more than 12 buffers and inverters"
+  }
+  if {!$inverted} {
+    foreach pin [$net getITerms] {
+      if {![$pin isInputSignal]} continue
+      set inst [$pin getInst]
+      set master [[$inst getMaster] getName]
+      set name [[$pin getMTerm] getName]
+      if {([string match SDFH* $master] && $name eq "SI") || ([string match DLL* $master] && $name eq "D")} {
+        return [list $inst $net]
+      }
     }
   }
   foreach pin [$net getITerms] {
     if {![$pin isInputSignal]} continue
     set inst [$pin getInst]
-    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(BUF|HB|INV)} $master]} continue
     set out [[$inst findITerm Y] getNet]
     if {$out eq "NULL"} continue
-    set found [chain_step $out]
-    if {$found ne ""} { return $found }
+    set flip [expr {[string match INV* $master] ? !$inverted : $inverted}]
+    set found [chain_step $out $flip [expr {$depth + 1}]]
+    if {$found ne ""} {
+      if {[string match INV* $master]} { lappend ::chain_inverters $inst }
+      return $found
+    }
   }
   return ""
+}
+
+# The walk must end at the chain's scan output, through buffers and
+# inverters, or part of the chain would keep its old order unseen.
+proc reaches_port {net port {depth 0}} {
+  if {$depth > 12} { return 0 }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq $port} { return 1 }
+  }
+  foreach pin [$net getITerms] {
+    if {![$pin isInputSignal]} continue
+    set inst [$pin getInst]
+    if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} continue
+    set out [[$inst findITerm Y] getNet]
+    if {$out ne "NULL" && [reaches_port $out $port [expr {$depth + 1}]]} { return 1 }
+  }
+  return 0
 }
 
 proc scan_output {inst} {
@@ -59,6 +91,9 @@ for {set index 0} {$index < $scan_chains} {incr index} {
     set net [scan_output $inst]
   }
   lappend segments [list $segment ""]
+  if {![reaches_port $net "scan_out\[$index\]"]} {
+    error "scan order: the walk of chain $index stops at net [$net getName], short of scan_out\[$index\]"
+  }
 
   set from $start
   foreach entry $segments {
@@ -134,4 +169,23 @@ while {$removed} {
     incr removed
   }
 }
+# Inverters of an old scan connection that now drive nothing, output first.
+set chain_inverters [lsort -unique $chain_inverters]
+set removed 1
+while {$removed} {
+  set removed 0
+  set kept {}
+  foreach inst $chain_inverters {
+    set out [[$inst findITerm Y] getNet]
+    if {[$inst isDoNotTouch] || ($out ne "NULL" && ([llength [$out getITerms]] > 1 || [llength [$out getBTerms]] > 0))} {
+      lappend kept $inst
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$out ne "NULL"} { odb::dbNet_destroy $out }
+    incr removed
+  }
+  set chain_inverters $kept
+}
+
 puts "scan order: $crossings_before changes of clock net along the chains before, $crossings_after after"
