@@ -254,16 +254,16 @@ reset wires to the synchronizers are bounded at 1,000 and 2,000 ps.
      - 1g
      - B2 at 800 MHz
    * - ``clk`` mean arrival at the registers, SS / TT / FF
-     - 279.4 / 213.0 / 175.3 ps
+     - 280.3 / 213.6 / 175.8 ps
      - 276.2 / 208.7 / 170.8 ps
    * - ``axi_clk`` mean arrival, SS / TT / FF
-     - 310.7 / 230.0 / 182.5 ps
+     - 310.6 / 229.9 / 182.5 ps
      - 308.5 / 228.4 / 181.1 ps
    * - Worst setup slack at SS, hold at FF
-     - +55.1 ps, +4.6 ps
+     - +54.6 ps, +2.5 ps
      - +100.3 ps, +5.1 ps
    * - Port register skew, clock slew at TT
-     - 14.2 ps, 31.1 ps
+     - 14.0 ps, 32.9 ps
      - 18.1 ps, 29.8 ps
    * - Power at TT on the workload (estimate)
      - 83.8 mW (macros 69.9 mW)
@@ -272,13 +272,20 @@ reset wires to the synchronizers are bounded at 1,000 and 2,000 ps.
      - 11.5 mV (1.64%)
      - 9.8 mV (1.40%)
 
-The figures are from ``runs/signoff_1g_1.rst``. The macro power takes the
+The figures are from ``runs/signoff_1g_2.rst``. The macro power takes the
 specification's figures times 1.25 (3.75 mW per 256x128 and 1.5 mW per
 128x64 macro) with their Liberty power at 1 GHz, so power, drop and every
 timing figure through the SRAMs are estimates. The block's drop is 1.64% of
 the 2.5% budget under the same bump assumption as the 800 MHz grade.
 
-The 1g base carries its own spare fabric of 484 cells (1.00% of 48,345
+Hold at FF is tightest on two scan inputs, ``scan_in[1]`` and
+``scan_in[6]``, into the first flop of their chains (+2.5 and +2.7 ps with
+the minimum input delay of 0 at the mean clock arrival), then on
+invalidation and AXI4-Lite inputs (+3.3 to +8.7 ps). A top whose scan or
+input drivers launch earlier than the block's mean arrival needs its own
+hold repair on those wires.
+
+The 1g base carries its own spare fabric of 484 cells (1.02% of 47,470
 placed cells) in the 33 cluster sites of A0's floorplan, 38 of them scan
 flops (37 on ``clk``, one on ``axi_clk``), none used. Its eight scan chains
 hold 1,347 to 1,348 flops each.

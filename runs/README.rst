@@ -291,6 +291,33 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,800 um2, 54.7%
+   * - `signoff_12 <signoff_12.rst>`_
+     - 0f96311, A0, B1, B2 and 1g
+     - ``make signoff`` in a clean clone: PASS B1, B2 and 1g; A0 killed by the memory limit, then PASS in the same clone
+     - +122.0, +100.4, +100.3, +55.1
+     - 0
+     - +5.1, +5.1, +5.1, +4.6
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,634, 7,649, 7,649 and 7,800 um2; 54.2% to 54.7%
+   * - `signoff_1g_2 <signoff_1g_2.rst>`_ (1g)
+     - 2676c3a with the B1 and B2 patches
+     - sign-off of 1g with the chains reordered whole: PASS, every project check passing
+     - +54.6
+     - 0
+     - +2.5
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,741 um2, 54.5%
+   * - `release_12 <release_12.rst>`_
+     - A0 474759c, B1 35525d9, B2 8d0aa0c, 1g 8fba1f1
+     - release runs (``--release``), PASS on each level
+     - +122.0, +100.4, +100.3, +54.6
+     - 0
+     - +5.1, +5.1, +5.1, +2.5
+     - 0
+     - 0 (82 of 408 windows)
+     - as signoff_12 for A0, B1 and B2, as signoff_1g_2 for 1g
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
