@@ -90,3 +90,10 @@ The shift mode had taken a bound of 10 ns on the reset wires, because
 this run was made. That file is A0's again (1,250 and 2,500 ps in both
 modes), and ``constraints/mmu_1g_func.sdc`` sets 1,000 and 2,000 ps for its
 functional mode (0f96311). The layout is unchanged by it.
+
+The cause of the scan-input hold cells was found later
+(``signoff_1g_2.rst``): the scan reorder after the tree stopped at
+inverter pairs that placement repair had put into the chains, so most
+chain neighbours stayed on different leaf nets. The finding above that
+the tree does not cause it is wrong: it averaged over all neighbours and
+did not separate those on one leaf net from those on two.
