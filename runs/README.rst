@@ -309,6 +309,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,741 um2, 54.5%
+   * - `signoff_13 <signoff_13.rst>`_
+     - 122ef48, A0, B1, B2 and 1g
+     - ``make signoff`` in a clean clone: PASS on all four, every project check passing
+     - +122.0, +100.4, +100.3, +54.6
+     - 0
+     - +5.1, +5.1, +5.1, +2.5
+     - 0
+     - 0 (82 of 408 windows)
+     - as signoff_12 for A0, B1 and B2, as signoff_1g_2 for 1g
    * - `release_12 <release_12.rst>`_
      - A0 474759c, B1 35525d9, B2 8d0aa0c, 1g 8fba1f1
      - release runs (``--release``), PASS on each level
