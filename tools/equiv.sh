@@ -1,7 +1,12 @@
 #!/bin/sh
 # Proves a layout netlist equal to the RTL in functional mode.
-# Usage: tools/equiv.sh OUT NETLIST HINTS RTL...
+# Usage: tools/equiv.sh [--spares PATCH] OUT NETLIST HINTS RTL...
 set -eu
+spares=""
+if [ "$1" = "--spares" ]; then
+  spares=$(realpath "$2")
+  shift 2
+fi
 out=$(realpath -m "$1")
 netlist=$2
 hints=$(realpath "$3")
@@ -27,7 +32,12 @@ gatesyn ref --top mmu $lib_args --remove-port scan_out \
   --findings "$out/in/findings.txt" -o "$out/in/reference.v" "$@"
 
 # netlist copy in which scan_out is an inner wire
-python3 - "$netlist" "$out/in/netlist.v" <<'PY'
+# A spare flop that a metal-only ECO took over keeps its spare name, and the
+# search then pairs nothing with it or with the registers that it feeds. The
+# copy gives it the name of the register that the spare mapping says it
+# holds, which has the same output polarity. A name only guides the search,
+# and the proof does not rest on it.
+python3 - "$netlist" "$out/in/netlist.v" "$spares" <<'PY'
 import re, sys
 text = open(sys.argv[1]).read()
 head, body = text.split(";", 1)
@@ -39,6 +49,28 @@ head = head[:head.index("(") + 1] + ",\n    ".join(ports) + ")"
 body, count = re.subn(r"\boutput (\[7:0\] )?scan_out;", r"wire \1scan_out;", body, count=1)
 if count != 1:
     sys.exit("the netlist declares no output scan_out")
+
+if sys.argv[3]:
+    taken = 0
+    for line in open(sys.argv[3]):
+        fields = line.split()
+        if not fields or fields[0] != "spare":
+            continue
+        if len(fields) != 4:
+            sys.exit(f"unread line of the spare mapping: {line.strip()}")
+        spare, master, register = fields[1:]
+        if not re.match(r"(SDF|DFF)", master):
+            continue
+        if re.search(r"\\" + re.escape(register) + r" ", body):
+            sys.exit(f"{register} is in the netlist already")
+        body, count = re.subn(r"(\b" + re.escape(master) + r"\s+)" + re.escape(spare) + r"(\s*\()",
+                              lambda match: match.group(1) + "\\" + register + " " + match.group(2), body)
+        if count != 1:
+            sys.exit(f"spare flop {spare} ({master}) is not in the netlist")
+        print(f"spare flop {spare} named {register}")
+        taken += 1
+    if taken == 0:
+        sys.exit("the spare mapping names no spare flop")
 open(sys.argv[2], "w").write(head + ";" + body)
 PY
 
@@ -50,14 +82,21 @@ input_paths:
 verilog_design1_top: 'mmu'
 verilog_design2_top: 'mmu'
 liberty_files: [${lib_list%, }]
+# Each key below that lets something off is named again in the verdict line.
+# The netlist may power up in any state and has to act as the RTL does from
+# some power-up, since most data registers have no reset.
 mode: replace
 golden_x: free
+# The reference holds word-level cells.
 coarse_cells: true
 clock: ['clk', 'axi_clk']
+# Functional mode only. The scan shift simulation covers the chains.
 constants: {scan_en: 0}
+# The pulse guard takes one clock. With clk and axi_clk the crossings are
+# left to the sign-off crossing check.
 control_rule: off
 hints: ['$hints']
-threads: 8
+threads: ${EQUIV_THREADS:-8}
 budget_wall_s: 1800
 report_json: 'report.json'
 log_file: 'equiv.log'

@@ -3,7 +3,7 @@
 SYNTH = gatesyn tools/synth.tcl
 LAYOUT = laypnr -threads $(THREADS) -exit
 LAYOUT_HOOKS = tools/hooks
-EQUIV = tools/equiv.sh
+EQUIV = EQUIV_THREADS=$(THREADS) tools/equiv.sh
 
 # Log lines that sum up synthesis (cells and area) and the routing estimate
 # after placement (overflow), which the Makefile shows.
