@@ -152,7 +152,9 @@ set repair_from [list [sta::worst_slack -max] [sta::worst_slack -min]]
 # Setup is repaired at the slow corner and hold at the fast one, with the
 # other corners in view.
 repair_timing -setup
+hold_inputs_early $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+hold_inputs_early 0
 detailed_placement
 check_placement -verbose
 stage_hook cts_end

@@ -21,7 +21,9 @@ set repair_from [list [sta::worst_slack -max] [sta::total_negative_slack -max] [
 global_route -start_incremental
 repair_design
 repair_timing -setup
+hold_inputs_early $port_hold_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
+hold_inputs_early 0
 detailed_placement
 global_route -end_incremental
 check_placement -verbose

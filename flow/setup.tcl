@@ -52,15 +52,50 @@ proc read_constraints {{sdc ""}} {
   if {$sdc eq ""} {
     set sdc $::func_sdc
   }
+  set tree [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+
+  # The port budgets take the register nearest the mean clock arrival as
+  # their reference. Chosen from arrivals without wires, that register can
+  # sit some ps after the mean once the wires are there, and every input
+  # then looks later to hold than sign-off finds it.
+  if {$tree && $::port_reference_on_wires} {
+    source $::platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    estimate_parasitics -placement
+  }
+
   with_output_to_variable messages { read_sdc $sdc }
   puts -nonewline $messages
   if {[regexp {not found|does nothing} $messages]} {
     error "a constraint of $sdc matches nothing"
   }
   unset_case_analysis [get_ports scan_en]
+  if {$tree && $::port_hold_margin > 0} {
+    foreach clock {clk axi_clk} {
+      set ::port_reference($clock) [at_mean_arrival $clock]
+    }
+  }
+
   source $::platform/setRC.tcl
   set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1e-10
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
+}
+
+# Moves the minimum delay of every input with a hold check from 0, as the
+# functional constraints give it, to -margin ps against the same reference,
+# so that hold repair holds inputs to that much more. The reference is the
+# one that the constraints took when they were read. Repair stages call it
+# with port_hold_margin and then with 0 again, for their reports.
+proc hold_inputs_early {margin} {
+  if {$::port_hold_margin == 0} return
+  set axi [get_ports $::axi_inputs]
+  set skip [concat {clk axi_clk rst_n axi_aresetn} [lmap port $axi { get_name $port }]]
+  set core {}
+  foreach port [all_inputs] {
+    if {[get_name $port] ni $skip} { lappend core $port }
+  }
+  set_input_delay {*}$::port_reference(clk) -min [expr {-$margin}] $core
+  set_input_delay {*}$::port_reference(axi_clk) -min [expr {-$margin}] $axi
 }
 
 # Runs the tool's own additions to a stage, where the make include names a folder for them.
