@@ -38,17 +38,25 @@ STAGE_CHECKS = flow/check_placed.tcl flow/check_macros.tcl
 
 # CONTENT STAMPS
 # A checkout lays every file anew, so a stage goes by the content of its
-# sources, not their dates. Each stamp holds the sha256 of a stage's sources and
-# is rewritten only when that changes.
+# sources, not their dates. A stamp is named by the sha256 of the stage's
+# sources, so new content names a stamp that does not exist yet. The stamp's
+# own rule makes it and removes the stage's older stamps; reading the sums
+# writes nothing, so a dry run leaves the build as it was.
 STAMPS = $(BUILD)/stamps
-stamp = $(shell mkdir -p $(STAMPS); sum=$$(sha256sum $(2) | sha256sum); \
-  [ "$$sum" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ] || echo "$$sum" > $(STAMPS)/$(1); echo $(STAMPS)/$(1))
+stamp_in = $(1)/$(2)-$(shell sha256sum $(3) | sha256sum | cut -c1-16).stamp
+stamp = $(call stamp_in,$(STAMPS),$(1),$(2))
+
+.PRECIOUS: %.stamp
+%.stamp:
+	@mkdir -p $(@D)
+	@rm -f $(@D)/$(firstword $(subst -, ,$(notdir $@)))-*.stamp
+	@touch $@
 
 # Runs a step with its log, and shows the log's end when the step fails.
 run = mkdir -p $(LOGS) && ( $(1) ) > $(LOGS)/$(2).log 2>&1 || { tail -n 30 $(LOGS)/$(2).log; exit 1; }
 
 .PHONY: tools-present all synth floorplan grid scan chains place cts global-route route final gds views pictures \
-  equiv-synth equiv equiv-final early check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad signoff ci-flow clean-flow
+  equiv-synth equiv equiv-final early check-floorplan check-floorplan-bad check-power-sources check-power-sources-bad mutant-proofs mutant-proof-bad signoff ci-flow clean-flow
 
 all: place
 

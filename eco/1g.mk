@@ -6,9 +6,7 @@ G1G = build/1g
 G1G_PATCHES = $(B2_PATCHES) $(sort $(wildcard eco/1g_*.patch))
 G1G_INPUTS = $(sort $(shell find rtl tb -type f)) design.json $(G1G_PATCHES) eco/1g.mk
 
-G1G_STAMP := $(shell mkdir -p $(G1G)/stamps; sum=$$(sha256sum $(G1G_INPUTS) | sha256sum); \
-  [ "$$sum" = "$$(cat $(G1G)/stamps/sources 2>/dev/null)" ] || echo "$$sum" > $(G1G)/stamps/sources; \
-  echo $(G1G)/stamps/sources)
+G1G_STAMP := $(call stamp_in,$(G1G)/stamps,sources,$(G1G_INPUTS))
 
 .PHONY: 1g-sources 1g-place 1g-gds 1g-views 1g-equiv 1g-early 1g-checks signoff-1g
 

@@ -7,9 +7,7 @@ B1_PATCHES = $(sort $(wildcard eco/b1_*.patch))
 B1_INPUTS = $(sort $(shell find rtl tb -type f)) design.json $(B1_PATCHES) eco/b1.mk
 
 # The copy goes by the content of its inputs, like the flow's stages.
-B1_STAMP := $(shell mkdir -p $(B1)/stamps; sum=$$(sha256sum $(B1_INPUTS) | sha256sum); \
-  [ "$$sum" = "$$(cat $(B1)/stamps/sources 2>/dev/null)" ] || echo "$$sum" > $(B1)/stamps/sources; \
-  echo $(B1)/stamps/sources)
+B1_STAMP := $(call stamp_in,$(B1)/stamps,sources,$(B1_INPUTS))
 
 .PHONY: b1-sources
 

@@ -6,9 +6,7 @@ B2 = build/b2
 B2_PATCHES = $(sort $(wildcard eco/b1_*.patch)) $(sort $(wildcard eco/b2_*.patch))
 B2_INPUTS = $(sort $(shell find rtl tb -type f)) design.json $(B2_PATCHES) eco/b2.mk
 
-B2_STAMP := $(shell mkdir -p $(B2)/stamps; sum=$$(sha256sum $(B2_INPUTS) | sha256sum); \
-  [ "$$sum" = "$$(cat $(B2)/stamps/sources 2>/dev/null)" ] || echo "$$sum" > $(B2)/stamps/sources; \
-  echo $(B2)/stamps/sources)
+B2_STAMP := $(call stamp_in,$(B2)/stamps,sources,$(B2_INPUTS))
 
 .PHONY: b2-sources
 

@@ -8,8 +8,7 @@ B2_LOGS = $(B2)/logs
 B2_START = $(foreach file,9_final.odb 9_final.def 9_final.v 9_final.spef,$(B2_FROM)/$(file))
 B2_CHECK_LOGS = $(B2)/checks
 
-b2_stamp = $(shell mkdir -p $(B2)/stamps; sum=$$(sha256sum $(2) | sha256sum); \
-  [ "$$sum" = "$$(cat $(B2)/stamps/$(1) 2>/dev/null)" ] || echo "$$sum" > $(B2)/stamps/$(1); echo $(B2)/stamps/$(1))
+b2_stamp = $(call stamp_in,$(B2)/stamps,$(1),$(2))
 b2_run = mkdir -p $(B2_LOGS) && ( $(1) ) > $(B2_LOGS)/$(2).log 2>&1 || { tail -n 30 $(B2_LOGS)/$(2).log; exit 1; }
 b2_rtl = $$(python3 -c 'import json; print(" ".join(json.load(open("$(B2)/design.json"))["files"]))')
 

@@ -11,8 +11,7 @@ B1_CHECK_LOGS = $(B1)/checks
 # committed files: a built file hashed while missing changes the stamp at the
 # next make and redoes the stage. The A0 layout and the B1 netlist are
 # prerequisites by date.
-b1_stamp = $(shell mkdir -p $(B1)/stamps; sum=$$(sha256sum $(2) | sha256sum); \
-  [ "$$sum" = "$$(cat $(B1)/stamps/$(1) 2>/dev/null)" ] || echo "$$sum" > $(B1)/stamps/$(1); echo $(B1)/stamps/$(1))
+b1_stamp = $(call stamp_in,$(B1)/stamps,$(1),$(2))
 b1_run = mkdir -p $(B1_LOGS) && ( $(1) ) > $(B1_LOGS)/$(2).log 2>&1 || { tail -n 30 $(B1_LOGS)/$(2).log; exit 1; }
 b1_rtl = $$(python3 -c 'import json; print(" ".join(json.load(open("$(B1)/design.json"))["files"]))')
 
