@@ -247,7 +247,7 @@ signoff-level: $(BUILD)/9_final.gds $(BUILD)/9_final.v views
 
 # Every command that the flow and the checks call must be on the PATH.
 tools-present:
-	@for tool in signoff verilator python3 openroad $(TOOL_COMMANDS); do \
+	@for tool in signoff verilator python3 openroad yosys yosys-abc $(TOOL_COMMANDS); do \
 	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 
