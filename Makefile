@@ -219,6 +219,12 @@ check-power-sources-bad:
 # checks take the layout as it is, so a source edited during the run rebuilds
 # nothing under them.
 SIGNOFF_JOBS ?= 5
+
+# Each run writes its level's main figures into runs/signoff.csv. A release
+# is signed off with SIGNOFF_MODE=--release instead, from a checkout in which
+# the sign-off command finds the lock, so that the lock and the committed
+# figures are judged too.
+SIGNOFF_MODE ?= --record
 KEEP_LAYOUT = $(foreach file,9_final.v 9_final.def 9_final.odb 5_place.def 5_place.odb,-o $(BUILD)/$(file))
 SIGNOFF_CHECKS = check-power-sources check-floorplan checks equiv-final
 
@@ -239,7 +245,7 @@ signoff-a0: signoff-level
 # The level's sign-off run and every project check, for LEVEL=a0 or 1g.
 signoff-level: $(BUILD)/9_final.gds $(BUILD)/9_final.v views
 	@status=0; \
-	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff --record || status=1; \
+	signoff run $(CONFIG) -D build=$(BUILD) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff $(SIGNOFF_MODE) || status=1; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  $(MAKE) --no-print-directory $(KEEP_LAYOUT) $$check CHECK_NETLIST=$(BUILD)/9_final.v CHECK_DEF=$(BUILD)/9_final.def || status=1; \
 	done; \

@@ -86,13 +86,13 @@ $(B2)/9_final.gds: $(B2)/9_final.def
 
 # EQUIVALENCE
 b2-equiv: $(B2)/9_final.v
-	$(call b2_run,$(EQUIV) $(B2)/equiv $(B2)/9_final.v $(B2)/synth/hints $(b2_rtl),equiv)
+	$(call b2_run,$(EQUIV) --spares $(B2)/patch.txt $(B2)/equiv $(B2)/9_final.v $(B2)/synth/hints $(b2_rtl),equiv)
 	@tail -n 1 $(B2_LOGS)/equiv.log
 
 # SIGN-OFF
 signoff-b2: $(B2)/9_final.gds $(B2)/9_final.v
 	@status=0; \
-	signoff run signoff/$(TOP)-b2.toml -D build=$(B2) -D b1=$(B2_FROM) -j $(SIGNOFF_JOBS) --out $(B2)/signoff --record || status=1; \
+	signoff run signoff/$(TOP)-b2.toml -D build=$(B2) -D b1=$(B2_FROM) -j $(SIGNOFF_JOBS) --out $(B2)/signoff $(SIGNOFF_MODE) || status=1; \
 	scripts/power_sources --check signoff/$(TOP)-b2.toml $(B2)/9_final.def || status=1; \
 	scripts/check_scan_shift $(B2)/9_final.v --build $(B2_CHECK_LOGS)/scan || status=1; \
 	scripts/check_xstate --netlist $(B2)/9_final.v $(foreach patch,$(filter %_rtl.patch,$(B2_PATCHES)),--patch $(patch)) \

@@ -79,7 +79,7 @@ check-frozen-grid-bad:
 # directly, since a recipe line that calls make runs even under make -n.
 signoff-b1: $(B1)/9_final.gds $(B1)/9_final.v
 	@status=0; \
-	signoff run signoff/$(TOP)-b1.toml -D build=$(B1) -D a0=$(B1_FROM) -j $(SIGNOFF_JOBS) --out $(B1)/signoff --record || status=1; \
+	signoff run signoff/$(TOP)-b1.toml -D build=$(B1) -D a0=$(B1_FROM) -j $(SIGNOFF_JOBS) --out $(B1)/signoff $(SIGNOFF_MODE) || status=1; \
 	scripts/power_sources --check signoff/$(TOP)-b1.toml $(B1)/9_final.def || status=1; \
 	scripts/check_scan_shift $(B1)/9_final.v --build $(B1_CHECK_LOGS)/scan || status=1; \
 	scripts/check_xstate --netlist $(B1)/9_final.v --patch $(firstword $(filter %_rtl.patch,$(B1_PATCHES))) --build $(B1_CHECK_LOGS)/xstate || status=1; \
