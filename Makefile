@@ -207,6 +207,18 @@ check-power-sources: $(BUILD)/9_final.def
 check-power-sources-bad:
 	$(call expect_fail,scripts/power_sources --check tests/cases/power_sources_bad/mmu.toml tests/cases/power_sources_bad/layout.def,power_sources_bad,'do not match','^VDD: ')
 
+# SURVIVING MUTANTS
+# Mutants 101 and 106 of the sign-off's mutant check change no output of a
+# walker as the rest of the walk unit reads it.
+mutant-proofs:
+	$(call run,scripts/mutant_proof tests/cases/mutant_101/mutant.patch tests/cases/mutant_101/walker_half_view.sv --build $(BUILD)/mutant_101,mutant_101)
+	@tail -n 1 $(LOGS)/mutant_101.log
+	$(call run,scripts/mutant_proof tests/cases/mutant_106/mutant.patch tests/cases/mutant_106/walker_result_view.sv --build $(BUILD)/mutant_106,mutant_106)
+	@tail -n 1 $(LOGS)/mutant_106.log
+
+mutant-proof-bad:
+	$(call expect_fail,scripts/mutant_proof tests/cases/mutant_proof_bad/mutant.patch tests/cases/mutant_106/walker_result_view.sv --build $(CHECK_LOGS)/mutant_proof_bad --seconds 600,mutant_proof_bad,'^FAIL mutant_proof_bad/mutant.patch','an output differs')
+
 # SIGN-OFF
 # Three steppings and the 1 GHz grade: A0 from the sources, B1 as the ECO on
 # A0's routed layout, B2 as the metal-only ECO on B1's, and 1g from its copy
