@@ -18,19 +18,19 @@ mmu,wire_length_um,527182
 mmu-1g,bench_cycles,24853
 mmu-1g,bench_hit_latency_cycles,5
 mmu-1g,bench_lookups_per_cycle,1
-mmu-1g,cell_area_um2,7741.28
+mmu-1g,cell_area_um2,7741.43
 mmu-1g,core_area_um2,37745.5
 mmu-1g,die_area_um2,38601.6
 mmu-1g,excepted_endpoints,8
 mmu-1g,exceptions,10
-mmu-1g,hold_slack_ns,0.002501
+mmu-1g,hold_slack_ns,0.004936
 mmu-1g,max_delays_ns,6.75
 mmu-1g,period_ns,1
-mmu-1g,power_mw,83.7646
-mmu-1g,setup_slack_ns,0.054551
+mmu-1g,power_mw,83.7522
+mmu-1g,setup_slack_ns,0.031651
 mmu-1g,synth_cells,40479
 mmu-1g,timed_endpoints,47554
-mmu-1g,wire_length_um,539419
+mmu-1g,wire_length_um,538813
 mmu-b1,bench_cycles,24853
 mmu-b1,bench_hit_latency_cycles,5
 mmu-b1,bench_lookups_per_cycle,1
