@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's. Row 34 is the change that the ECO's cell count called for, and rows 35 to 41 come from a review of that change, made the same way. Rows 42 to 53 come from a review of the B2 switch, made from the statement of work and the specification alone; their bench cases are the B2 scenarios of tb/README.rst in the B2 copy (``make b2-sources``), run on the B2 RTL and, to see them fail, on B1's. Rows 54 to 62 come from a review of the 1 GHz grade's section of the plan, made from the statement of work, the grade's limits and the plan alone, and their "covered by" is a flow or sign-off run (for example runs/grade_1g_study.rst and runs/signoff_1g_1.rst) or none.
+The plan was reviewed against the statement of work before any design work, by working concrete cases through it. Each row below is one fault that the review showed, with its failing case, how serious it is, what changed in the plan (or why nothing did), and the bench run or flow run that covers it. Bench cases are the scenarios of tb/README.rst, each run alone with ``+test=NAME`` and in one of the twelve runs of design.json. The message model is model/messages.m. Flow runs are named by their record in runs/. Rows 16 to 20 come from a second review of the plan, made after the RTL freeze; each was run as a directed bench case on the design as it stood (RTL 0b01d84) and again after any fix. Rows 21 to 33 come from a review of the B1 double-hit rule, made from the statement of work and the specification alone, before the B1 patch; their bench cases are the B1 scenarios of tb/README.rst in the B1 copy (``make b1-sources``), run on the B1 RTL and, to see them fail, on A0's. Row 34 is the change that the ECO's cell count called for, and rows 35 to 41 come from a review of that change, made the same way. Rows 42 to 53 come from a review of the B2 switch, made from the statement of work and the specification alone; their bench cases are the B2 scenarios of tb/README.rst in the B2 copy (``make b2-sources``), run on the B2 RTL and, to see them fail, on B1's. Rows 54 to 62 come from a review of the 1 GHz grade's section of the plan, made from the statement of work, the grade's limits and the plan alone, and their "covered by" is a flow or sign-off run (for example runs/grade_1g_study.rst and runs/signoff_1g_1.rst) or none. Rows 63 to 67 are faults that the work for release 1.3 found in the flow, the proof jobs, the B2 bench and the mutant check, each with the run or case that showed it.
 
 .. list-table::
    :header-rows: 1
@@ -385,3 +385,33 @@ The plan was reviewed against the statement of work before any design work, by w
      - One basis, the flow's counts (47,856 against 45,278, a ratio of 1.057), gives 10.9 x 1.25 x 1.057 = 14.4 mW. The SLVT line is gone, since the extra SLVT cells add under 0.02 mW. The plan now sets the first 1g sign-off run's power and drop beside the estimate.
      - sign-off power and IR checks (runs/signoff_1g_1.rst)
      - 83.8 mW (macros 69.9 mW, leakage 1.6 mW) against 84.6 mW estimated, drops of 1.64% (11.5 mV) on VDD and 1.03% (7.24 mV) on VSS, all estimates because of the macros
+   * - 63
+     - The equivalence proof of B2's routed netlist ended undecided (exit 2 after 16.5 minutes), so a fault in B2's metal-only ECO would not have been found by it. The job paired registers by the names that synthesis gave them, and B2's ``CTRL.DOUBLE_HIT_OFF`` sits on a spare flop that keeps its spare name, so the new register had no partner.
+     - moderate
+     - The proof job takes the spare mapping and gives each spare flop that B2 took over the name of the register that it holds, in its own copy of the netlist. The flop's clock, reset, data and polarity were traced first and match the RTL's register, so B2 itself had no fault.
+     - runs/b2_equiv.rst (B2 EQUIVALENT, and NOT EQUIVALENT with the bit's reset cut)
+     - pass: EQUIVALENT in 30 s
+   * - 64
+     - 1g's flow repaired hold to +5 ps on every path, yet sign-off read +2.5 ps on the ``scan_in[1]`` port path and less than 5 ps on eight more input paths. The port budgets' reference register was chosen before any wire was estimated, and in the routed layout it is clocked 2.2 ps after the mean arrival, so every input looked later to hold in the flow than in sign-off. Sign-off also reads input paths up to 5.8 ps worse than the flow on the same layout, where paths between registers share the tree's trunk and mostly cancel such a difference.
+     - minor
+     - In 1g the wires are estimated before the constraints are read, and hold repair holds inputs to 6 ps more than the margin. A0, B1 and B2 keep their released layouts, whose inputs keep +5.2 ps or more at FF.
+     - runs/signoff_1g_3.rst
+     - pass: 1g's inputs +7.4 ps at FF at worst, every input path at 5 ps or more
+   * - 65
+     - ``make -n`` rewrote the content stamps of every stage whose sources had changed, because the stamp function ran as the Makefile was read. A dry run after an edit that was then undone left stamps newer than their stages, and the next make redid them.
+     - minor
+     - A stamp is named by the sum of its stage's sources and made by its own rule, so reading the sums writes nothing.
+     - runs/release_13.rst (a make -n after an edit, then a make after the edit is undone)
+     - pass: nothing written, nothing redone
+   * - 66
+     - The B2 bench allowed ``CTRL.DOUBLE_HIT_OFF`` to take effect anywhere from the write's handshake to its response, where the specification fixes the cycle (lookups accepted in b-4 or later read the new value). A B2 copy with the bit read one cycle late passed every B2 case.
+     - moderate
+     - The model takes the bit at b-4 exactly, and ``b2_window`` sweeps the first probe of a double hit from b-8 to b+2 around a write of 1 and of 0, with the answer, the counters and ``STATUS.DOUBLE_HIT`` checked at each step. ``b2_second_look``, ``b2_replacement`` and ``b2_caught_write`` cover the other open items of the B2 bench.
+     - ``+test=b2_window`` and the tb README of the B2 copy (the one-cycle-late copy fails ``b2_window`` at b-4)
+     - pass on the B2 RTL; fails on B1's and on the late copy
+   * - 67
+     - Mutants 101 and 106 of the sign-off's mutant check survived, and were only argued to change no output, because its prover and the equivalence tool gave no answer on them.
+     - minor
+     - Both are proved with a model checker on a miter of the RTL and the mutated copy at one walker on its own clock gate, whose view hides only what the rest of the walk unit does not read. The reading beyond the walker is by hand.
+     - runs/mutant_proofs.rst (``make mutant-proofs``, and ``make mutant-proof-bad``, which must fail)
+     - pass: both proved; the bad case fails in 32 s
