@@ -69,7 +69,34 @@ B1 and B2 differ by 0.3 ps at most).
 
 Inputs are timed with a minimum delay of 0 against that mean arrival and
 10 ps of hold uncertainty, so a neighbour may change an input right at the
-clock edge. Outputs have a minimum delay of 0 as well.
+clock edge. Outputs have a minimum delay of 0 as well. Every port path
+keeps at least the flow's hold margin of 5 ps beyond that at FF, in both
+modes, so a top whose drivers launch up to 5 ps before the mean arrival
+needs no hold repair of its own on them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Worst port hold slack at FF, func and shift
+     - Path
+     - Run
+   * - A0
+     - +5.2 ps
+     - ``axi_wdata[2]`` to ``u_config.u_axi_slave.write_data[2]``
+     - ``runs/signoff_15.rst``
+   * - B1
+     - +5.4 ps
+     - ``axi_wdata[2]`` to ``u_config.u_axi_slave.write_data[2]``
+     - ``runs/signoff_15.rst``
+   * - B2
+     - +5.4 ps
+     - ``axi_wdata[2]`` to ``u_config.u_axi_slave.write_data[2]``
+     - ``runs/signoff_15.rst``
+   * - 1g
+     - +7.4 ps
+     - ``inv_context[7]`` to ``u_inv_queue.accepted_context[7]``
+     - ``runs/signoff_15.rst``
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous at the pins, active low, and
 each passes a two-flop synchronizer in its own domain. A reset takes effect
@@ -254,16 +281,16 @@ reset wires to the synchronizers are bounded at 1,000 and 2,000 ps.
      - 1g
      - B2 at 800 MHz
    * - ``clk`` mean arrival at the registers, SS / TT / FF
-     - 280.3 / 213.6 / 175.8 ps
+     - 283.8 / 216.5 / 178.3 ps
      - 276.2 / 208.7 / 170.8 ps
    * - ``axi_clk`` mean arrival, SS / TT / FF
-     - 310.6 / 229.9 / 182.5 ps
+     - 307.2 / 227.6 / 180.7 ps
      - 308.5 / 228.4 / 181.1 ps
    * - Worst setup slack at SS, hold at FF
-     - +54.6 ps, +2.5 ps
+     - +31.7 ps, +4.9 ps
      - +100.3 ps, +5.1 ps
    * - Port register skew, clock slew at TT
-     - 14.0 ps, 32.9 ps
+     - 14.6 ps, 31.0 ps
      - 18.1 ps, 29.8 ps
    * - Power at TT on the workload (estimate)
      - 83.8 mW (macros 69.9 mW)
@@ -272,20 +299,18 @@ reset wires to the synchronizers are bounded at 1,000 and 2,000 ps.
      - 11.5 mV (1.64%)
      - 9.8 mV (1.40%)
 
-The figures are from ``runs/signoff_1g_2.rst``. The macro power takes the
+The figures are from ``runs/signoff_1g_3.rst``. The macro power takes the
 specification's figures times 1.25 (3.75 mW per 256x128 and 1.5 mW per
 128x64 macro) with their Liberty power at 1 GHz, so power, drop and every
 timing figure through the SRAMs are estimates. The block's drop is 1.64% of
 the 2.5% budget under the same bump assumption as the 800 MHz grade.
 
-Hold at FF is tightest on two scan inputs, ``scan_in[1]`` and
-``scan_in[6]``, into the first flop of their chains (+2.5 and +2.7 ps with
-the minimum input delay of 0 at the mean clock arrival), then on
-invalidation and AXI4-Lite inputs (+3.3 to +8.7 ps). A top whose scan or
-input drivers launch earlier than the block's mean arrival needs its own
-hold repair on those wires.
+The grade's flow holds inputs to 6 ps more than the other paths in its
+hold repair (``runs/signoff_1g_3.rst``), so its worst port hold at FF is
++7.4 ps (``inv_context[7]``), and the scan inputs keep +14.2 ps or more.
+Its worst hold at FF, +4.9 ps, is a shift path inside the block.
 
-The 1g base carries its own spare fabric of 484 cells (1.02% of 47,470
+The 1g base carries its own spare fabric of 484 cells (1.02% of 47,568
 placed cells) in the 33 cluster sites of A0's floorplan, 38 of them scan
 flops (37 on ``clk``, one on ``axi_clk``), none used. Its eight scan chains
 hold 1,347 to 1,348 flops each.

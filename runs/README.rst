@@ -327,6 +327,60 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - as signoff_12 for A0, B1 and B2, as signoff_1g_2 for 1g
+   * - `b2_equiv <b2_equiv.rst>`_
+     - 6f3d1bd's layouts, proof job of 02eb0de
+     - equivalence of the routed netlists: EQUIVALENT for B2 (INCONCLUSIVE before), B1, A0 and 1g
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `mutant_proofs <mutant_proofs.rst>`_
+     - 6c98407
+     - RTL only: mutants 101 and 106 proved equivalent at one walker
+     -
+     -
+     -
+     -
+     -
+     -
+   * - `signoff_1g_3 <signoff_1g_3.rst>`_ (1g)
+     - 150723c with the B1 and B2 patches
+     - sign-off of 1g with the inputs held to the margin: PASS, every project check passing
+     - +31.7
+     - 0
+     - +4.9 (inputs +7.4)
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,741 um2, 54.5%
+   * - `signoff_14 <signoff_14.rst>`_
+     - 9f11d9d, A0, B1, B2 and 1g
+     - ``make signoff`` in a clean clone: PASS on all four, every project check passing
+     - +122.0, +100.4, +100.3, +31.7
+     - 0
+     - +5.1, +5.1, +5.1, +4.9
+     - 0
+     - 0 (82 of 408 windows)
+     - as signoff_12 for A0, B1 and B2, as signoff_1g_3 for 1g
+   * - `signoff_15 <signoff_15.rst>`_
+     - e71f7f3, A0, B1, B2 and 1g
+     - ``make signoff SIGNOFF_MODE=--release`` in a clean clone: PASS on all four with lock and record judged, every project check passing
+     - +122.0, +100.4, +100.3, +31.7
+     - 0
+     - +5.1, +5.1, +5.1, +4.9
+     - 0
+     - 0 (82 of 408 windows)
+     - as signoff_12 for A0, B1 and B2, as signoff_1g_3 for 1g
+   * - `release_13 <release_13.rst>`_
+     - e71f7f3 (first round: B2 447ae98, 1g 4efb84c)
+     - release 1.3: the runs of signoff_15; port hold of every level; dry runs of make
+     - +122.0, +100.4, +100.3, +31.7
+     - 0
+     - +5.1, +5.1, +5.1, +4.9
+     - 0
+     - 0 (82 of 408 windows)
+     - as signoff_15
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
@@ -335,3 +389,33 @@ violations. The head of the flow is now the layout of RTL 6c98407 with the
 fixed outline, the chain order by clock net and the hold repair of
 ``hold_repair``, signed off in ``signoff_8``; the pictures in ``doc/`` show
 it.
+
+Commits that were not kept
+--------------------------
+
+The records ``b2_equiv``, ``mutant_proofs``, ``signoff_1g_3`` and
+``signoff_14`` were made on a first history of release 1.3's work whose
+commits were not kept. The same changes were committed again on main, and
+these records name the first commits. Each change of a first commit stands
+in the commit of main below; the trees of the two histories between their
+ends were not compared commit by commit, and the runs made on the first
+history's commits were not repeated on main's, except where ``signoff_15``
+says so.
+
+==========  ==========  =================================================
+First       Main        Change
+==========  ==========  =================================================
+02eb0de     3564695     the B2 proof job names each spare flop after its
+                        register
+02372db     c0ca000     ``make b2-equiv`` passes the spare mapping
+150723c     a7a6173     1g holds its inputs to the margin
+540aa78     c2fb879     content stamps that a dry run leaves alone
+f7f4962     cdc5dae     CI runs the mutant proofs
+cc99ac1     aeebaaf     1g's rows of ``runs/signoff.csv``
+447ae98     e71f7f3     ``signoff/pending`` emptied
+9f11d9d     e71f7f3     release 1.3's sources (``signoff_14`` ran on a
+                        clone of 9f11d9d)
+4efb84c     \-          the first release run of 1g (replaced by
+                        ``signoff_15``)
+b2f0d0e     \-          the first release commit (replaced)
+==========  ==========  =================================================

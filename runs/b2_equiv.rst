@@ -110,5 +110,23 @@ Not run
   earlier layout.
 - The job on A0's synthesized and placed netlists, which call it without
   a spare mapping and so get the same copy and settings as before.
-- The sign-off run. ``signoff/pending`` still holds the B2 equivalence
-  row, and the README is unchanged.
+- A sign-off run in this record. ``signoff/pending`` lost its B2
+  equivalence row once this proof passed, and B2 was signed off again in
+  ``signoff_14.rst`` and ``signoff_15.rst``.
+
+On main
+-------
+
+The commits named above belong to a first history of this work that was
+not kept (``runs/README.rst``, Commits that were not kept). On main, the
+clean clone of e71f7f3 that ``signoff_15.rst`` built gave B2's routed
+netlist the same SHA-256 (39c4b51b), and ``make b2-equiv THREADS=4`` in
+that clone ended in 14 s:
+
+.. code-block:: text
+
+   spare flop spare_05_ff_1 named u_config.u_regs.double_hit_off$_DFFE_PP_
+   Verdict: EQUIVALENT (exit 0)
+
+The bad inputs and the other levels' proofs were not run again on main;
+A0's and 1g's routed netlists are proved inside ``make signoff``.
