@@ -114,7 +114,7 @@ There are two identical ports, ``l1i_`` (instruction) and ``l1d_`` (data). Only 
    * - ``rsp_use_once``
      - out
      - 1
-     - An invalidation arrived after the request was accepted; the answer serves this access but must not be kept, see `Invalidations`_
+     - The answer serves this access but must not be kept, because an invalidation arrived after the request was accepted or the translation is smaller than its guest leaf, see `Answers that must not be kept`_
 
 Walk port
 ~~~~~~~~~
@@ -466,10 +466,12 @@ A successful walk writes its translation into the array of its page size. Each w
      - ATTR
    * - 92:89
      - R, W, X, U (bit 89 is R)
-   * - 127:93
+   * - 93
+     - smaller than its guest leaf (see `Large guest pages on small host pages`_)
+   * - 127:94
      - zero
 
-Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set in the array whose entry it returns and in no other array, a lookup with an illegal access type updates none, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
+Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set in the array whose entry it returns and in no other array, a lookup with an illegal access type updates none, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree, in the same cycle in which its own 1 GB translation, if it has one, is recorded as used. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
@@ -490,7 +492,7 @@ A double hit that starts a walk marks it. The refill slot of a marked walk remov
 - If the double hit's probe hit in the 1 GB array, the whole 1 GB array is emptied, the entries of every context included, and its pseudo-LRU bits are cleared. Nothing else changes: the walk cache, the guest-to-host cache, the flag of `Large guest pages on small host pages`_, ``CNT_INV`` and ``STATUS.INV_OVERFLOW`` stay as they are. If the probe did not hit in the 1 GB array, that array is left alone.
 - In the SRAM arrays only the pseudo-LRU bits of the set that receives the translation are updated, as for any refill.
 
-Let r be the cycle in which the answer of the walk's first miss leaves. The SRAM sets, and a 1 GB translation, are written at the end of cycle r-4, like any refill. The 1 GB array is emptied at the end of cycle r-5, so a 1 GB translation of the walk itself stays. A lookup accepted in cycle r-6 or later finds only 1 GB entries written after the clear, and one accepted earlier may still hit an entry that the clear removes. Walk answers never take two pipeline slots in a row, so no other refill is written in the cycle of the clear. Hits of lookups that read the 1 GB array before the clear can update its tree after it, so which 1 GB entry a later refill replaces is left free until the next invalidate-all or sweep.
+Let r be the cycle in which the answer of the walk's first miss leaves. The refill's slot is accepted in cycle r-5, and at the end of cycle r-4 it writes the SRAM sets and, where its double hit took in the 1 GB array, empties that array. Both happen in the same cycle, and a 1 GB translation of the walk itself is written in that cycle too and stays, as the only entry that the tree counts as used. A lookup accepted in cycle r-4 or later reads the purged sets and finds only 1 GB entries written by the refill or after it. One accepted in cycle r-6 or earlier reads the sets before the purge and compares the 1 GB array before the clear, so it still finds the doubled page in both sizes, and it may hit a 1 GB entry of another page that the clear removes. Hits of lookups that read the 1 GB array before the clear can update its tree after it, so which 1 GB entry a later refill replaces is left free until the next invalidate-all or sweep.
 
 Emptying the whole 1 GB array needs no logic for each entry, which keeps the change within the ECO's cell limit. Other 1 GB pages then cost a walk each, once for each marked walk whose double hit took in the 1 GB array. Such double hits come back only while the tables or a stale cache entry keep giving the region's pages in another size, so a 64 KB run that mixes leaves with and without S, which doubles pages without a 1 GB entry, never empties the array.
 
@@ -544,14 +546,16 @@ Software changes the tables in memory before it sends the invalidation, so a wal
 Large guest pages on small host pages
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-An address invalidation carries no page size, and the block probes each array only at the set that ``inv_ea`` indexes. That finds every entry of a page when the entry is as large as the leaf. A nested walk can give a translation smaller than its guest leaf, for instance a 2 MB guest page on 4 KB host pages, which is held as 4 KB entries in many sets, and the guest removes such a page with one address invalidation. The block therefore keeps one flag for all contexts, set when a walk ends with a translation smaller than its guest leaf. While the flag is set, every address invalidation is carried out as a context invalidation of ``inv_context``: it takes 512 slots, empties both caches and counts once in ``CNT_INV``. An invalidate-all or a core reset clears the flag, and a context invalidation leaves it.
+An address invalidation carries no page size, and the block probes each array only at the set that ``inv_ea`` indexes. That finds every entry of a page when the entry is as large as the leaf. A nested walk can give a translation smaller than its guest leaf, for instance a 2 MB guest page on 4 KB host pages, which is held as 4 KB entries in many sets, and the guest removes such a page with one address invalidation. The L1 TLBs are told not to keep such translations (see `Answers that must not be kept`_). The block therefore keeps one flag for all contexts, set when a walk ends with a translation smaller than its guest leaf. While the flag is set, every address invalidation is carried out as a context invalidation of ``inv_context``: it takes 512 slots, empties both caches and counts once in ``CNT_INV``. An invalidate-all or a core reset clears the flag, and a context invalidation leaves it.
 
 The flag is set when such a walk ends, a few cycles before the response to its first miss, and a stale walk sets it too, although it writes nothing. An address invalidation is carried out as a context invalidation when it arrives in or after the cycle of any response that carries such a translation, to the walk's first miss or to a waiter. It is carried out as an address invalidation when it arrives before the walk's last read has been answered, and it may be either in between. An invalidate-all, or a queue overflow that becomes one, clears the flag for the invalidations that arrive after it, and a walk that ends while the invalidate-all is still being carried out may set it again.
 
 Answers that must not be kept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup or walk ordered before an invalidation may still be in flight when the invalidation arrives, and its answer may then hold a translation that the invalidation removed. Such an answer serves the access that waits for it, but the L1 TLB must not keep it, because no later invalidation will remove it. ``rsp_use_once`` marks these answers. It is 1 in a response when ``inv_valid`` was high in the cycle in which the request was accepted or in any later cycle before the response, for hits, misses and faults alike, and 0 otherwise. This relies on an integration rule: an invalidation reaches ``inv_valid`` no later than the L1 TLBs carry it out.
+A lookup or walk ordered before an invalidation may still be in flight when the invalidation arrives, and its answer may then hold a translation that the invalidation removed. Such an answer serves the access that waits for it, but the L1 TLB must not keep it, because no later invalidation will remove it. ``rsp_use_once`` marks these answers. It is 1 in a response when ``inv_valid`` was high in the cycle in which the request was accepted or in any later cycle before the response, for hits, misses and faults alike. This relies on an integration rule: an invalidation reaches ``inv_valid`` no later than the L1 TLBs carry it out.
+
+A translation smaller than its guest leaf (see `Large guest pages on small host pages`_) is marked in the same way, because the guest removes its page with one address invalidation, which an L1 TLB carries out for the invalidated address alone and not for other pieces of the page that it holds. ``rsp_use_once`` is therefore also 1 in the answer of a walk that ends with such a translation, in its first miss's answer and in every waiter's answer without a fault, and in every hit of an array entry that such a walk wrote, since the entry keeps the mark (bit 93). A 1 GB translation is never smaller than its leaf. In every other response ``rsp_use_once`` is 0.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -586,7 +590,7 @@ The rows marked B1 hold for B2 while ``CTRL.DOUBLE_HIT_OFF`` is 0. While it is 1
    * - B1: a double hit and an invalidation
      - A double hit accepted in or before the invalidation's cycle is ordered before it. Its walk, if the invalidation finds it in flight, goes stale, answers with ``rsp_use_once`` set and removes nothing. For an invalidation that arrives in the last cycles before the walk's slot, whether the walk writes, and so whether it empties the 1 GB array, is free, since the invalidation's own slots come after that slot. An address invalidation of the page removes both entries, as in A0.
    * - B1: a marked refill and lookups of other pages
-     - With r the cycle of the walk's first answer, a probe accepted in cycle r-7 or earlier may still hit a 1 GB entry that the refill clears, and one accepted in cycle r-6 or later finds only 1 GB entries written after the clear. The writes of the page's SRAM sets are ordered like those of any refill (see A refill and a probe of its page).
+     - With r the cycle of the walk's first answer, the refill's slot is accepted in r-5 and purges the page's SRAM sets and empties the 1 GB array together at the end of r-4. A probe accepted in cycle r-6 or earlier sees the arrays as they were before both, so it may still hit a 1 GB entry that the refill clears. One accepted in cycle r-4 or later sees them after both, so it finds only 1 GB entries written by the refill or after it.
    * - B1: a double hit and a core reset
      - The reset drops the miss without a response, the sweep removes every entry, and ``STATUS.DOUBLE_HIT`` returns to 0. An AXI4-Lite reset alone does not change the bit, except that a write of 1 whose address and data were both taken before the AXI reset takes effect may or may not be carried out, and gets no response.
    * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit
@@ -687,7 +691,7 @@ Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the 
 Resets
 ------
 
-Each reset port passes through a two-flop synchronizer in its own domain, so a reset takes effect two or three cycles of its clock after the port falls and ends two or three cycles after it rises. Every flop has a synchronous reset or none.
+Each reset port passes through a two-flop synchronizer in its own domain, so a reset takes effect two or three cycles of its clock after the port falls and ends two or three cycles after it rises. ``axi_bvalid`` and ``axi_rvalid`` are the exception. They fall at the first ``axi_clk`` edge that samples ``axi_aresetn`` low and stay low until the reset has ended, as the AMBA AXI protocol specification (Clock and reset, Reset) asks of a slave. Every flop has a synchronous reset or none.
 
 .. list-table::
    :header-rows: 1
