@@ -132,6 +132,7 @@ module mmu_giga_array
       page.execute <= entry_access[first_entry][2];
       page.write   <= entry_access[first_entry][1];
       page.read    <= entry_access[first_entry][0];
+      page.splintered <= 1'b0;  // no leaf is larger than 1 GB
     end
   end
 

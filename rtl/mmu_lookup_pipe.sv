@@ -273,6 +273,7 @@ module mmu_lookup_pipe
   assign refill_page.write   = result1.write;
   assign refill_page.execute = result1.execute;
   assign refill_page.user    = result1.user;
+  assign refill_page.splintered = result1.splintered;
 
   function automatic way_entry_t refill_entry(input logic enable, input logic [31:0] tag, input logic [7:0] ctx,
                                               input page_t page);
@@ -287,6 +288,7 @@ module mmu_lookup_pipe
     entry.write   = enable && page.write;
     entry.execute = enable && page.execute;
     entry.user    = enable && page.user;
+    entry.splintered = enable && page.splintered;
     return entry;
   endfunction
 
@@ -695,14 +697,14 @@ module mmu_lookup_pipe
     l1i_rsp_attr       <= respond_i ? answer.attr : '0;
     l1i_rsp_fault      <= respond_i && answer.fault;
     l1i_rsp_fault_code <= respond_i ? answer.fault_code : '0;
-    l1i_rsp_use_once   <= respond_i && (inv_since_i[slot4.request.id] || inv_valid);
+    l1i_rsp_use_once   <= respond_i && (inv_since_i[slot4.request.id] || inv_valid || answer.splintered);
     l1d_rsp_id         <= respond_d ? slot4.request.id : '0;
     l1d_rsp_rpn        <= respond_d ? answer.rpn : '0;
     l1d_rsp_size       <= respond_d ? answer.size : '0;
     l1d_rsp_attr       <= respond_d ? answer.attr : '0;
     l1d_rsp_fault      <= respond_d && answer.fault;
     l1d_rsp_fault_code <= respond_d ? answer.fault_code : '0;
-    l1d_rsp_use_once   <= respond_d && (inv_since_d[slot4.request.id] || inv_valid);
+    l1d_rsp_use_once   <= respond_d && (inv_since_d[slot4.request.id] || inv_valid || answer.splintered);
   end
 
   always_ff @(posedge clk) begin

@@ -75,6 +75,7 @@ module mmu_merge
       source.write      = hit_page.write;
       source.execute    = hit_page.execute;
       source.user       = hit_page.user;
+      source.splintered = hit_page.splintered;
     end
   end
 
@@ -109,6 +110,7 @@ module mmu_merge
       answer.write   = 1'b0;
       answer.execute = 1'b0;
       answer.user    = 1'b0;
+      answer.splintered = 1'b0;
     end
   end
 

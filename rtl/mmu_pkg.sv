@@ -42,11 +42,13 @@ package mmu_pkg;
     logic        write;
     logic        execute;
     logic        user;
+    logic        splintered;  // smaller than its guest leaf
   } translation_t;
 
   // ONE WORD OF A LOOKUP ARRAY
   typedef struct packed {
-    logic [34:0] zero;
+    logic [33:0] zero;
+    logic        splintered;
     logic        user;
     logic        execute;
     logic        write;
@@ -66,6 +68,7 @@ package mmu_pkg;
     logic        write;
     logic        execute;
     logic        user;
+    logic        splintered;
   } page_t;
 
   // OWNER OF A PIPELINE SLOT

@@ -52,6 +52,7 @@ module mmu_tlb_way
       page.write   <= entry.write;
       page.execute <= entry.execute;
       page.user    <= entry.user;
+      page.splintered <= entry.splintered;
     end
   end
 

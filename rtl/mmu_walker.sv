@@ -194,6 +194,7 @@ module mmu_walker
   // NESTED LEAF
   logic [1:0]  final_size;
   assign final_size = (host_size < leaf_size) ? host_size : leaf_size;
+  assign result_splintered = result.splintered;
 
   // STATE MACHINE
   always_ff @(posedge clk) begin
@@ -254,7 +255,6 @@ module mmu_walker
             stale              <= inv_accept || flush;
             secondary          <= 1'b0;
             result             <= '0;
-            result_splintered  <= 1'b0;
           end
         end
 
@@ -437,7 +437,7 @@ module mmu_walker
             result.write      <= leaf_rwxu[1] && host_rwx[1];
             result.execute    <= leaf_rwxu[2] && host_rwx[2];
             result.user       <= leaf_rwxu[3];
-            result_splintered <= host_size < leaf_size;
+            result.splintered <= host_size < leaf_size;
             state             <= DONE;
           end
           else begin
