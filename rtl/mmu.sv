@@ -342,6 +342,7 @@ module mmu #(
     .reset           (config_reset),
     .axi_clk         (axi_clk),
     .axi_reset       (axi_reset),
+    .axi_reset_pin_n (axi_aresetn),
     .scan_en         (scan_en),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),

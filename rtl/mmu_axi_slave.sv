@@ -2,6 +2,7 @@
 module mmu_axi_slave (
   input  logic        axi_clk,
   input  logic        axi_reset,        // axi_clk domain, synchronous, active high
+  input  logic        axi_reset_pin_n,  // axi_aresetn before its synchronizer
   input  logic        core_reset,       // clk domain, timed over one clk period
 
   // AXI4-LITE
@@ -52,6 +53,13 @@ module mmu_axi_slave (
   logic bvalid_next;
   logic awready_q;
   logic wready_q;
+  logic response_reset;
+
+  // A slave must hold BVALID and RVALID low during reset, so the two
+  // response valids are cleared by the pin itself at the first edge that
+  // samples it low. The synchronized reset holds them low until two edges
+  // after the pin rises, so only the pin's fall reaches them.
+  assign response_reset = axi_reset | ~axi_reset_pin_n;
 
   // The AXI reset closes the readies as soon as it leaves its synchronizer,
   // a cycle before their flops clear. The core reset acts through the flops
@@ -74,7 +82,6 @@ module mmu_axi_slave (
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_request <= 1'b0;
-      axi_bvalid <= 1'b0;
       awready_q <= 1'b0;
       wready_q <= 1'b0;
     end
@@ -82,10 +89,18 @@ module mmu_axi_slave (
       address_held <= address_held_next;
       data_held <= data_held_next;
       write_request <= issue;
-      axi_bvalid <= bvalid_next;
       // readies stay low through either reset
       awready_q <= ~core_reset & ~address_held_next & ~issue & ~bvalid_next;
       wready_q <= ~core_reset & ~data_held_next & ~issue & ~bvalid_next;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (response_reset) begin
+      axi_bvalid <= 1'b0;
+    end
+    else begin
+      axi_bvalid <= bvalid_next;
     end
   end
 
@@ -114,12 +129,19 @@ module mmu_axi_slave (
 
   always_ff @(posedge axi_clk) begin
     if (axi_reset) begin
-      axi_rvalid <= 1'b0;
       arready_q <= 1'b0;
     end
     else begin
-      axi_rvalid <= rvalid_next;
       arready_q <= ~core_reset & ~rvalid_next;
+    end
+  end
+
+  always_ff @(posedge axi_clk) begin
+    if (response_reset) begin
+      axi_rvalid <= 1'b0;
+    end
+    else begin
+      axi_rvalid <= rvalid_next;
     end
   end
 

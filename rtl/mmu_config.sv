@@ -6,6 +6,7 @@ module mmu_config #(
   input  logic        reset,            // clk domain, synchronous, active high
   input  logic        axi_clk,
   input  logic        axi_reset,        // axi_clk domain, synchronous, active high
+  input  logic        axi_reset_pin_n,  // axi_aresetn before its synchronizer
   input  logic        scan_en,
 
   // AXI4-LITE
@@ -56,6 +57,7 @@ module mmu_config #(
   mmu_axi_slave u_axi_slave (
     .axi_clk       (axi_clk),
     .axi_reset     (axi_reset),
+    .axi_reset_pin_n (axi_reset_pin_n),
     .core_reset    (reset),
     .axi_awvalid   (axi_awvalid),
     .axi_awready   (axi_awready),
