@@ -60,7 +60,7 @@ diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
      .splintered_ready (splintered_ready),
      .inv_accept     (inv_accept),
      .inv_kind       (inv_accept_kind),
-@@ -365,6 +379,7 @@
+@@ -366,6 +380,7 @@
      .ev_miss         (ev_miss),
      .ev_walk_done    (ev_walk_done),
      .ev_fault        (ev_fault),
@@ -71,7 +71,7 @@ diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
 diff -ruN a/rtl/mmu_config.sv b/rtl/mmu_config.sv
 --- a/rtl/mmu_config.sv
 +++ b/rtl/mmu_config.sv
-@@ -33,6 +33,7 @@
+@@ -34,6 +34,7 @@
    input  logic        ev_miss,
    input  logic        ev_walk_done,
    input  logic        ev_fault,
@@ -79,7 +79,7 @@ diff -ruN a/rtl/mmu_config.sv b/rtl/mmu_config.sv
    input  logic        ev_inv,
    input  logic        ev_walk_read,
    input  logic        ev_inv_overflow,
-@@ -113,6 +114,7 @@
+@@ -115,6 +116,7 @@
      .ev_miss         (ev_miss),
      .ev_walk_done    (ev_walk_done),
      .ev_fault        (ev_fault),
@@ -111,23 +111,25 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  );
  
    // SLOT REGISTER (C)
-@@ -183,6 +188,7 @@
+@@ -183,6 +188,8 @@
    logic [7:0] set_64k;
    logic [7:0] set_2m;
    logic [3:0] victim1;
 +  logic       marked1;      // walk answer whose walk a double hit started
++  logic       marked_giga1; // one whose double hit took in the 1 GB array
  
    always_ff @(posedge clk) begin
      if (entering_kind != '0) begin
-@@ -193,6 +199,7 @@
+@@ -193,6 +200,8 @@
      end
      if (entering_kind.done) begin
        victim1 <= entering_victim;
 +      marked1 <= done_marked;
++      marked_giga1 <= done_marked_giga;
      end
      if (kind1 != '0) begin
        slot2 <= slot1;
-@@ -228,6 +235,14 @@
+@@ -228,6 +237,14 @@
    logic       refill_64k;
    logic       refill_2m;
    logic       refill_1g;
@@ -142,7 +144,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  
    logic [3:0] match_4k;        // c+2 compare registers, read by a clear slot
    logic [1:0] match_64k;
-@@ -252,17 +267,28 @@
+@@ -252,17 +269,28 @@
    assign refill_2m  = refill && result1.size == SIZE_2M;
    assign refill_1g  = refill && result1.size == SIZE_1G;
  
@@ -177,7 +179,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    end
  
    // WRITE DATA
-@@ -308,7 +334,7 @@
+@@ -310,7 +338,7 @@
      .ce           (ce_4k[0]),
      .we           (we_4k[0]),
      .addr         (set_4k),
@@ -186,7 +188,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -322,7 +348,7 @@
+@@ -324,7 +352,7 @@
      .ce           (ce_4k[1]),
      .we           (we_4k[1]),
      .addr         (set_4k),
@@ -195,7 +197,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -336,7 +362,7 @@
+@@ -338,7 +366,7 @@
      .ce           (ce_4k[2]),
      .we           (we_4k[2]),
      .addr         (set_4k),
@@ -204,7 +206,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -350,7 +376,7 @@
+@@ -352,7 +380,7 @@
      .ce           (ce_4k[3]),
      .we           (we_4k[3]),
      .addr         (set_4k),
@@ -213,7 +215,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -364,7 +390,7 @@
+@@ -366,7 +394,7 @@
      .ce           (ce_64k[0]),
      .we           (we_64k[0]),
      .addr         (set_64k),
@@ -222,7 +224,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:12]),
      .ctx          (slot2.request.ctx),
-@@ -378,7 +404,7 @@
+@@ -380,7 +408,7 @@
      .ce           (ce_64k[1]),
      .we           (we_64k[1]),
      .addr         (set_64k),
@@ -231,7 +233,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:12]),
      .ctx          (slot2.request.ctx),
-@@ -392,7 +418,7 @@
+@@ -394,7 +422,7 @@
      .ce           (ce_2m[0]),
      .we           (we_2m[0]),
      .addr         (set_2m),
@@ -240,7 +242,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:17]),
      .ctx          (slot2.request.ctx),
-@@ -406,7 +432,7 @@
+@@ -408,7 +436,7 @@
      .ce           (ce_2m[1]),
      .we           (we_2m[1]),
      .addr         (set_2m),
@@ -249,21 +251,21 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:17]),
      .ctx          (slot2.request.ctx),
-@@ -421,6 +447,13 @@
+@@ -423,6 +451,13 @@
    page_t      giga_page2;
    logic       giga_touch;
    logic [3:0] giga_touch_entry;
 +  logic       giga_flush;
 +
 +  // A walk marked by a double hit that took in the 1 GB array empties that
-+  // array in the cycle its slot enters, through the invalidate-all input, so
-+  // that its own 1 GB translation written at c+1 stays. The victim was taken
-+  // before the clear.
-+  assign giga_flush = entering_kind.done && done_write && done_marked_giga;
++  // array through the invalidate-all input in its c+1 slot, together with
++  // the purge of the SRAM sets, so that no probe sees one without the other.
++  // Its own 1 GB translation, written in the same cycle, wins over the clear.
++  assign giga_flush = refill && marked_giga1;
  
    mmu_giga_array u_tlb1g (
      .clk            (clk),
-@@ -433,7 +466,7 @@
+@@ -435,7 +470,7 @@
      .refill_tag     (slot1.request.vpn[39:18]),
      .refill_page    (refill_page),
      .clear          (kind1.clear),
@@ -272,7 +274,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare        (compare2),
      .tag            (slot2.request.vpn[39:18]),
      .ctx        (slot2.request.ctx),
-@@ -459,10 +492,29 @@
+@@ -461,10 +496,29 @@
    logic       hit_1g;
    logic [3:0] entry_1g;
    page_t      select_1g;
@@ -302,7 +304,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .way_page (page_4k),
      .hit      (hit_4k),
      .way      (way_4k),
-@@ -472,6 +524,7 @@
+@@ -474,6 +528,7 @@
    mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select64k (
      .clk      (clk),
      .way_hit  (match_64k),
@@ -310,7 +312,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .way_page (page_64k),
      .hit      (hit_64k),
      .way      (way_64k),
-@@ -481,6 +534,7 @@
+@@ -483,6 +538,7 @@
    mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select2m (
      .clk      (clk),
      .way_hit  (match_2m),
@@ -318,7 +320,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .way_page (page_2m),
      .hit      (hit_2m),
      .way      (way_2m),
-@@ -489,7 +543,7 @@
+@@ -491,7 +547,7 @@
  
    // The 1 GB array selects in c+2, so its result waits here one cycle.
    always_ff @(posedge clk) begin
@@ -327,7 +329,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    end
  
    always_ff @(posedge clk) begin
-@@ -503,6 +557,7 @@
+@@ -505,6 +561,7 @@
  
    logic         lookup_hit;
    logic         lookup_miss;
@@ -335,7 +337,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    logic [1:0]   hit_size;
    logic         respond;
    translation_t answer;
-@@ -516,12 +571,14 @@
+@@ -518,12 +575,14 @@
      .page_2m     (select_2m),
      .hit_1g      (hit_1g),
      .page_1g     (select_1g),
@@ -350,7 +352,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .hit_size    (hit_size),
      .respond     (respond),
      .answer      (answer)
-@@ -735,6 +792,7 @@
+@@ -737,6 +796,7 @@
        ev_hit    <= 1'b0;
        ev_miss   <= 1'b0;
        ev_fault  <= 1'b0;
@@ -358,7 +360,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      end
      else begin
        ev_lookup <= accept_i || accept_d;
-@@ -742,7 +800,14 @@
+@@ -744,7 +804,14 @@
        ev_hit    <= lookup_hit && !kind4.replay;
        ev_miss   <= lookup_miss && !kind4.replay;
        ev_fault  <= respond && answer.fault;
