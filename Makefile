@@ -30,7 +30,7 @@ export FLOW_BUILD = $(BUILD)
 export FLOW_HOOKS = $(LAYOUT_HOOKS)
 export FLOW_SETTINGS = $(SETTINGS)
 
-SDC = $(FUNC_SDC) constraints/mmu_shift.sdc constraints/mmu_common.sdc constraints/mmu_resets.sdc
+SDC = $(FUNC_SDC) constraints/mmu_shift.sdc constraints/mmu_common.sdc constraints/mmu_axi_phase.sdc constraints/mmu_resets.sdc
 # The ECO stage's own hooks are not inputs of the A0 stages.
 FLOW_SETUP = flow/setup.tcl $(sort flow/settings.tcl $(SETTINGS)) $(SDC) \
   $(filter-out $(LAYOUT_HOOKS)/eco_%,$(wildcard $(LAYOUT_HOOKS)/*.tcl))

@@ -19,6 +19,7 @@ source constraints/mmu_common.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
+source constraints/mmu_axi_phase.sdc
 
 # instruction and data L1
 set_input_delay {*}$core -max 500 [get_ports {l1i_* l1d_*} -filter "direction == input"]
@@ -43,10 +44,10 @@ set_output_delay {*}$core -max 625 [get_ports fill_out_*]
 set_output_delay {*}$core -min 0 [get_ports fill_out_*]
 
 # AXI4-Lite
-set_input_delay {*}$axi -max 1125 [get_ports $axi_inputs]
-set_input_delay {*}$axi -min 0 [get_ports $axi_inputs]
-set_output_delay {*}$axi -max 1125 [get_ports $axi_outputs]
-set_output_delay {*}$axi -min 0 [get_ports $axi_outputs]
+set_input_delay {*}$axi -max [expr {1125 + $axi_early}] [get_ports $axi_inputs]
+set_input_delay {*}$axi -min [expr {-$axi_late}] [get_ports $axi_inputs]
+set_output_delay {*}$axi -max [expr {1125 + $axi_late}] [get_ports $axi_outputs]
+set_output_delay {*}$axi -min [expr {-$axi_early}] [get_ports $axi_outputs]
 
 # scan, 30% of the core period
 set_input_delay {*}$core -max 375 [get_ports {scan_en scan_in*}]

@@ -17,6 +17,7 @@ source constraints/mmu_common.sdc
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set axi [at_mean_arrival axi_clk]
+source constraints/mmu_axi_phase.sdc
 
 set core_inputs [get_ports {l1i_* l1d_* walk_* inv_* fill_in_* scan_en scan_in*} -filter "direction == input"]
 set core_outputs [get_ports {l1i_* l1d_* walk_* fill_out_* scan_out*} -filter "direction == output"]
@@ -25,9 +26,9 @@ set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max 3000 $core_outputs
 set_output_delay {*}$core -min 0 $core_outputs
 
-set_input_delay {*}$axi -max 3000 [get_ports $axi_inputs]
-set_input_delay {*}$axi -min 0 [get_ports $axi_inputs]
-set_output_delay {*}$axi -max 3000 [get_ports $axi_outputs]
-set_output_delay {*}$axi -min 0 [get_ports $axi_outputs]
+set_input_delay {*}$axi -max [expr {3000 + $axi_early}] [get_ports $axi_inputs]
+set_input_delay {*}$axi -min [expr {-$axi_late}] [get_ports $axi_inputs]
+set_output_delay {*}$axi -max [expr {3000 + $axi_late}] [get_ports $axi_outputs]
+set_output_delay {*}$axi -min [expr {-$axi_early}] [get_ports $axi_outputs]
 
 source constraints/mmu_resets.sdc
