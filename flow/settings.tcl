@@ -43,13 +43,14 @@ set clock_layers M4-M7
 set hold_margin 5
 set hold_repair_options {}
 
-# Inputs can be held to port_hold_margin more, and the port budgets'
-# reference register can be chosen from arrivals with wires (see
-# read_constraints). A0, B1 and B2 keep both off, because their released
-# layouts were made without them and their ports keep the hold margin at
-# sign-off.
-set port_reference_on_wires 0
-set port_hold_margin 0
+# Inputs are held to port_hold_margin more than other paths, and the port
+# budgets' reference register is chosen from arrivals with wires (see
+# read_constraints). On 1g's first routed layout, sign-off read input hold
+# up to 5.8 ps worse than the flow did with the reference chosen on wires,
+# and 2.9 ps worse on the scan inputs, whose launch shares no part of the
+# tree with the capture.
+set port_reference_on_wires 1
+set port_hold_margin 6
 
 # TAPS
 set tap_distance 25

@@ -81,11 +81,11 @@ proc read_constraints {{sdc ""}} {
   set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1e-10
 }
 
-# Moves the minimum delay of every input with a hold check from 0, as the
-# functional constraints give it, to -margin ps against the same reference,
-# so that hold repair holds inputs to that much more. The reference is the
-# one that the constraints took when they were read. Repair stages call it
-# with port_hold_margin and then with 0 again, for their reports.
+# Moves the minimum delay of every input with a hold check margin ps earlier
+# than the functional constraints give it, against the same reference, so
+# that hold repair holds inputs to that much more. The reference is the one
+# that the constraints took when they were read. Repair stages call it with
+# port_hold_margin and then with 0 again, for their reports.
 proc hold_inputs_early {margin} {
   if {$::port_hold_margin == 0} return
   set axi [get_ports $::axi_inputs]
@@ -95,7 +95,7 @@ proc hold_inputs_early {margin} {
     if {[get_name $port] ni $skip} { lappend core $port }
   }
   set_input_delay {*}$::port_reference(clk) -min [expr {-$margin}] $core
-  set_input_delay {*}$::port_reference(axi_clk) -min [expr {-$margin}] $axi
+  set_input_delay {*}$::port_reference(axi_clk) -min [expr {-$margin - $::axi_late}] $axi
 }
 
 # Runs the tool's own additions to a stage, where the make include names a folder for them.
