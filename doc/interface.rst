@@ -525,7 +525,7 @@ A walk that reaches a valid leaf succeeds, whatever the access type of the miss 
 Invalidations
 ~~~~~~~~~~~~~
 
-``inv_valid`` is sampled every cycle and every invalidation is kept. They are carried out in order of arrival from a queue of eight. A ninth that finds the queue full turns the whole queue into one invalidate-all, which is always safe for a TLB, and sets ``STATUS.INV_OVERFLOW``.
+``inv_valid`` is sampled every cycle and every invalidation is kept. They are carried out in order of arrival from a queue of eight. A ninth that finds the queue full turns the whole queue into one invalidate-all and sets ``STATUS.INV_OVERFLOW``. That invalidate-all makes every array entry invalid and clears the flag of `Large guest pages on small host pages`_, but leaves the walk cache and the guest-to-host cache as they are. This is safe, because the cache entries of every invalidation, the ninth included, are removed in the cycle after it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -607,7 +607,7 @@ The rows marked B1 hold for B2 while ``CTRL.DOUBLE_HIT_OFF`` is 0. While it is 1
 Registers
 ---------
 
-Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the core domain. A read of an address not listed returns 0 with SLVERR; a write to it has no effect and returns SLVERR. Writes to read-only registers have no effect and return OKAY. ``axi_wstrb`` selects the bytes that a write changes. Counters count events of the core domain, wrap at 2\ :sup:`32` and keep counting through AXI4-Lite reset. Every accepted L1 request counts once in ``CNT_LOOKUP`` and, unless its access type is illegal, once in either ``CNT_HIT`` or ``CNT_MISS``, by the outcome of its first probe. A lookup that is looked up again after a refill is not counted again. Counters and status bits follow their events by one or two cycles.
+Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the core domain. A read of an address not listed returns 0 with SLVERR; a write to it has no effect and returns SLVERR. Writes to read-only registers have no effect and return OKAY. ``axi_wstrb`` selects the bytes that a write changes. Counters count events of the core domain, wrap at 2\ :sup:`32` and keep counting through AXI4-Lite reset. Every accepted L1 request counts once in ``CNT_LOOKUP`` and, unless its access type is illegal, once in either ``CNT_HIT`` or ``CNT_MISS``, by the outcome of its first probe. A lookup that is looked up again after a refill is not counted again. Counters and status bits follow their events by one or two cycles, and ``STATUS.WALK_ERROR`` is set at the end of the third cycle after the walk response that carries ``walk_rsp_error``.
 
 .. list-table::
    :header-rows: 1
