@@ -221,7 +221,7 @@ Handshake and timing
 
 A request is accepted in a cycle in which ``req_valid`` and ``req_ready`` are both high. The requester holds ``req_valid`` and the payload stable until the request is accepted. ``req_ready`` comes from a flop and never depends on an input in the same cycle, so at most one of ``l1i_req_ready`` and ``l1d_req_ready`` is high in a cycle. A ready may be high while its valid is low; that slot is then lost.
 
-The lookup pipeline takes one request per cycle. When both ports hold ``req_valid`` the readies alternate, so each port gets every other cycle and the block accepts one lookup per cycle in total. Both readies are low in a cycle that precedes a pipeline slot taken by a walk completion, a miss answer or an invalidation, while an invalidation is queued or in progress, while a lookup could not get a miss-queue entry, and during reset and the reset sweep.
+The lookup pipeline takes one request per cycle. When both ports hold ``req_valid`` the readies alternate, so each port gets every other cycle and the block accepts one lookup per cycle in total. A port that holds ``req_valid`` while the other does not gets the ready in every cycle that no walk answer, replay or invalidation claims, so that port alone reaches one lookup per cycle. Both readies are low in a cycle that precedes a pipeline slot taken by a walk completion, a miss answer or an invalidation, while an invalidation is queued or in progress, while a lookup could not get a miss-queue entry, and during reset and the reset sweep.
 
 A request accepted in cycle c that hits has its response on the same port in cycle c+5, with ``rsp_valid`` high for that one cycle. Hits on one port leave in the order of acceptance. A miss is answered later, when its walk is done, on the port that it came from, and responses of misses may overtake each other and hits. The L1 TLB tells them apart by ``rsp_id``, so it must not send a request with an id whose earlier request on that port is still unanswered. The block answers each accepted request exactly once, unless a core reset comes first.
 
@@ -354,7 +354,7 @@ A leaf at level 3 maps 1 GB, at level 2 maps 2 MB, and at level 1 maps 4 KB, or 
 Nested radix
 ~~~~~~~~~~~~
 
-When NESTED is set, ROOT and every table RPN of the guest walk are guest-real page numbers, and so is the RPN of the guest leaf. Each is translated through the host tables before use: a four-level radix walk with the same format, rooted at real page ``HOST_ROOT`` (its entry *i* is at ``HOST_ROOT`` x 4096 + 8 *i*, and the table need not be 64 KB aligned), not nested, with permissions ignored. A host walk that finds an entry with V clear, a leaf at level 4 or a level-1 entry that is not a leaf gives fault 5. The translation of the guest leaf's page takes the smaller of the guest and host page sizes. Its R, W and X are the AND of the guest and host leaves' bits, its U and ATTR are the guest's. A walk makes at most 25 reads: the context entry, four guest entries, and four host walks for the root and three table pointers plus one for the page.
+When NESTED is set, ROOT and every table RPN of the guest walk are guest-real page numbers, and so is the RPN of the guest leaf. The guest-real address of each guest entry that the walk reads, and the guest leaf's page, are translated through the host tables before use, so the 16 pages of a guest root table may lie anywhere in real memory. The host walk is a four-level radix walk with the same format, rooted at real page ``HOST_ROOT`` (its entry *i* is at ``HOST_ROOT`` x 4096 + 8 *i*, and the table need not be 64 KB aligned), not nested, with permissions ignored. A host walk that finds an entry with V clear, a leaf at level 4 or a level-1 entry that is not a leaf gives fault 5. The translation of the guest leaf's page takes the smaller of the guest and host page sizes. Its R, W and X are the AND of the guest and host leaves' bits, its U and ATTR are the guest's. A walk makes at most 25 reads: the context entry, four guest entries, and four host walks for the root and three table pointers plus one for the page.
 
 Hashed page table
 ~~~~~~~~~~~~~~~~~
@@ -471,7 +471,7 @@ A successful walk writes its translation into the array of its page size. Each w
    * - 127:94
      - zero
 
-Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set in the array whose entry it returns and in no other array, a lookup with an illegal access type updates none, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree, in the same cycle in which its own 1 GB translation, if it has one, is recorded as used. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
+Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set in the array whose entry it returns and in no other array, a lookup with an illegal access type updates none, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. A hit of a lookup accepted in cycle c updates the bits at the end of c+4. A refill takes its victim from the bits as they are at the end of r-5, a hit that lands then included, and updates them at the end of r-4, where r is the cycle in which the answer of its walk's first miss leaves. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree, in the same cycle in which its own 1 GB translation, if it has one, is recorded as used. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
@@ -525,7 +525,7 @@ A walk that reaches a valid leaf succeeds, whatever the access type of the miss 
 Invalidations
 ~~~~~~~~~~~~~
 
-``inv_valid`` is sampled every cycle and every invalidation is kept. They are carried out in order of arrival from a queue of eight. A ninth that finds the queue full turns the whole queue into one invalidate-all and sets ``STATUS.INV_OVERFLOW``. That invalidate-all makes every array entry invalid and clears the flag of `Large guest pages on small host pages`_, but leaves the walk cache and the guest-to-host cache as they are. This is safe, because the cache entries of every invalidation, the ninth included, are removed in the cycle after it arrives.
+``inv_valid`` is sampled every cycle and every invalidation is kept. They are carried out in order of arrival from a queue of eight. The invalidation being carried out is one of the eight until its last slot is written, so nine context invalidations in nine consecutive cycles overflow the queue. A ninth that finds the queue full turns the whole queue into one invalidate-all and sets ``STATUS.INV_OVERFLOW``. That invalidate-all makes every array entry invalid and clears the flag of `Large guest pages on small host pages`_, but leaves the walk cache and the guest-to-host cache as they are. This is safe, because the cache entries of every invalidation, the ninth included, are removed in the cycle after it arrives.
 
 .. list-table::
    :header-rows: 1
@@ -548,12 +548,12 @@ Large guest pages on small host pages
 
 An address invalidation carries no page size, and the block probes each array only at the set that ``inv_ea`` indexes. That finds every entry of a page when the entry is as large as the leaf. A nested walk can give a translation smaller than its guest leaf, for instance a 2 MB guest page on 4 KB host pages, which is held as 4 KB entries in many sets, and the guest removes such a page with one address invalidation. The L1 TLBs are told not to keep such translations (see `Answers that must not be kept`_). The block therefore keeps one flag for all contexts, set when a walk ends with a translation smaller than its guest leaf. While the flag is set, every address invalidation is carried out as a context invalidation of ``inv_context``: it takes 512 slots, empties both caches and counts once in ``CNT_INV``. An invalidate-all or a core reset clears the flag, and a context invalidation leaves it.
 
-The flag is set when such a walk ends, a few cycles before the response to its first miss, and a stale walk sets it too, although it writes nothing. An address invalidation is carried out as a context invalidation when it arrives in or after the cycle of any response that carries such a translation, to the walk's first miss or to a waiter. It is carried out as an address invalidation when it arrives before the walk's last read has been answered, and it may be either in between. An invalidate-all, or a queue overflow that becomes one, clears the flag for the invalidations that arrive after it, and a walk that ends while the invalidate-all is still being carried out may set it again.
+The flag is set when such a walk ends, a few cycles before the response to its first miss, and a stale walk sets it too, although it writes nothing. An address invalidation is carried out as a context invalidation when it arrives in or after the cycle of any response that carries such a translation, to the walk's first miss or to a waiter. It is carried out as an address invalidation when it arrives before the walk's last read has been answered. In between, it is carried out as an address invalidation only while the walk is still in flight, and the walk then goes stale and writes nothing. Otherwise it is carried out as a context invalidation. An invalidate-all, or a queue overflow that becomes one, clears the flag for the invalidations that arrive after it, and a walk that ends while the invalidate-all is still being carried out may set it again.
 
 Answers that must not be kept
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A lookup or walk ordered before an invalidation may still be in flight when the invalidation arrives, and its answer may then hold a translation that the invalidation removed. Such an answer serves the access that waits for it, but the L1 TLB must not keep it, because no later invalidation will remove it. ``rsp_use_once`` marks these answers. It is 1 in a response when ``inv_valid`` was high in the cycle in which the request was accepted or in any later cycle before the response, for hits, misses and faults alike. This relies on an integration rule: an invalidation reaches ``inv_valid`` no later than the L1 TLBs carry it out.
+A lookup or walk ordered before an invalidation may still be in flight when the invalidation arrives, and its answer may then hold a translation that the invalidation removed. Such an answer serves the access that waits for it, but the L1 TLB must not keep it, because no later invalidation will remove it. ``rsp_use_once`` marks these answers. It is 1 in a response when ``inv_valid`` was high in the cycle in which the request was accepted or in any later cycle before the response, for hits, misses and faults alike. This relies on an integration rule: an invalidation reaches ``inv_valid`` no later than the L1 TLBs carry it out. An invalidation in the response's own cycle does not set ``rsp_use_once``. An L1 TLB that carries out an invalidation in the cycle in which it reaches ``inv_valid`` must therefore take a response of that cycle before it carries out the invalidation, or it keeps a translation that the invalidation removed.
 
 A translation smaller than its guest leaf (see `Large guest pages on small host pages`_) is marked in the same way, because the guest removes its page with one address invalidation, which an L1 TLB carries out for the invalidated address alone and not for other pieces of the page that it holds. ``rsp_use_once`` is therefore also 1 in the answer of a walk that ends with such a translation, in its first miss's answer and in every waiter's answer without a fault, and in every hit of an array entry that such a walk wrote, since the entry keeps the mark (bit 93). A 1 GB translation is never smaller than its leaf. In every other response ``rsp_use_once`` is 0.
 
@@ -599,8 +599,8 @@ The rows marked B1 hold for B2 while ``CTRL.DOUBLE_HIT_OFF`` is 0. While it is 1
      - The first probe of a lookup reads the bit in its cycle c+3. With b the first cycle of ``axi_bvalid`` for the write, lookups accepted in b-5 or earlier see the old value and lookups accepted in b-4 or later the new one. A second look reads the bit anew (see The B2 switch).
    * - B2: ``CTRL.DOUBLE_HIT_OFF`` set with a marked walk in flight
      - The walk stays marked, answers its misses and purges at its refill as in B1. Of the double hits of the page, those whose probe reads the bit after the write are answered at c+5 from the arrays, and the rest are handled as in B1.
-   * - B2: a read and a write of ``CTRL`` in the same ``axi_clk`` cycle
-     - Free: the read returns the old or the new value of the bit.
+   * - A read and a write of one register
+     - Free while the write is in progress, from its first handshake to its response. A read then returns the old or the new value.
    * - A register write and a lookup
      - A write of ``CTX_BASE`` or ``HOST_ROOT`` takes effect for walks started after the write response; walks in flight keep the value they started with.
 
@@ -626,7 +626,7 @@ Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the 
      - ``CTRL``
      - RW
      - 0x1
-     - Bit 0 ``COUNT_EN``: counters count when set. Bit 1 ``COUNT_CLEAR``: writing 1 clears every counter; reads 0. Bit 2 ``DOUBLE_HIT_OFF`` (B2 only, reset 0): double hits are answered as in A0 (see The B2 switch).
+     - Bit 0 ``COUNT_EN``: counters count when set. Bit 1 ``COUNT_CLEAR``: writing 1 clears every counter; reads 0. Bit 2 ``DOUBLE_HIT_OFF`` (B2 only, reset 0): double hits are answered as in A0 (see The B2 switch). Bits 31:3 (31:2 in A0 and B1) read 0, and a write to them has no effect.
    * - 0x008
      - ``STATUS``
      - RW1C
@@ -691,7 +691,7 @@ Registers are 32 bits, at byte addresses of the AXI4-Lite port, and live in the 
 Resets
 ------
 
-Each reset port passes through a two-flop synchronizer in its own domain, so a reset takes effect two or three cycles of its clock after the port falls and ends two or three cycles after it rises. ``axi_bvalid`` and ``axi_rvalid`` are the exception. They fall at the first ``axi_clk`` edge that samples ``axi_aresetn`` low and stay low until the reset has ended, as the AMBA AXI protocol specification (Clock and reset, Reset) asks of a slave. Every flop has a synchronous reset or none.
+Each reset port passes through a two-flop synchronizer in its own domain, so a reset takes effect two or three cycles of its clock after the port falls and ends two or three cycles after it rises. ``axi_bvalid`` and ``axi_rvalid`` are the exception. They fall at the first ``axi_clk`` edge that samples ``axi_aresetn`` low and stay low until the reset has ended, as the AMBA AXI protocol specification (Clock and reset, Reset) asks of a slave. ``rst_n`` and ``axi_aresetn`` must each stay low for at least four cycles of their own clock, because a shorter pulse may act on nothing or take effect after the pin has risen. Every flop has a synchronous reset or none.
 
 .. list-table::
    :header-rows: 1
@@ -707,4 +707,4 @@ No port accepts a transfer while the logic behind it is in reset. ``l1i_req_read
 
 A core reset alone never leaves an AXI4-Lite transfer without its response. The AXI side carries out a write in the ``axi_clk`` cycle after it has both address and data and answers it in the next, and it answers a read in the ``axi_clk`` cycle after its handshake, without waiting for the core domain. The core reset reaches the AXI side when it takes effect in the core domain, two or three ``clk`` cycles after ``rst_n`` falls. The AXI4-Lite readies close at the first ``axi_clk`` edge after that, and the registers and counters take the reset one ``clk`` cycle later, so no transfer is taken while they are in reset.
 
-A transfer taken before the core reset therefore gets exactly one response. A read returns the register as it was before the reset. A write is answered OKAY or SLVERR by its address alone, and it may reach its register before the reset or be dropped in it. After the reset both look the same, because the reset returns every register to its reset value. A write whose address was taken before the reset and whose data comes after it waits with ``axi_wready`` low, and writes its value once the reset has ended. A transfer that has not been taken waits, with the readies low, until the core reset ends, and a held transfer is taken within eight ``clk`` cycles after ``rst_n`` rises. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.
+A transfer taken before the core reset therefore gets exactly one response. A read returns the register as it was before the reset. A write is answered OKAY or SLVERR by its address alone, and it may reach its register before the reset or be dropped in it. After the reset both look the same, because the reset returns every register to its reset value. A write whose address was taken before the reset and whose data comes after it waits with ``axi_wready`` low, and writes its value once the reset has ended. A write whose data was taken before the reset and whose address comes after it waits in the same way, with ``axi_awready`` low, and is carried out once the reset has ended. A transfer that has not been taken waits, with the readies low, until the core reset ends, and a held transfer is taken within eight ``clk`` cycles after ``rst_n`` rises. ``fill_out_data`` is not reset, and ``fill_in_valid`` loads it in reset as at any other time.
