@@ -100,11 +100,18 @@ needs no hold repair of its own on them:
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous at the pins, active low, and
 each passes a two-flop synchronizer in its own domain. A reset takes effect
-two or three cycles of its clock after the pin falls. ``rst_n`` must be
-asserted only together with the reset of the L2's walk-read interface and the
-resets of both L1 TLBs, because a synchronous reset erases the record of walk
-reads in flight, and an L1 TLB would otherwise wait for answers that the
-reset dropped.
+two or three cycles of its clock after the pin falls. Each pin must stay low
+for at least four cycles of its own clock, because a shorter pulse may act on
+nothing or take effect after the pin has risen.
+
+``rst_n`` must be asserted only together with the reset of the L2's walk-read
+interface and the resets of both L1 TLBs, because a synchronous reset erases
+the record of walk reads in flight, and an L1 TLB would otherwise wait for
+answers that the reset dropped. The core reset also clears
+``fill_out_valid``, so fill-bus beats that arrive from about three cycles
+after ``rst_n`` falls until about three cycles after it rises are dropped.
+``rst_n`` must therefore be asserted only while the fill bus carries no beat,
+or together with the resets of the caches that the bus fills.
 
 L1 TLBs and invalidations
 -------------------------
@@ -112,6 +119,11 @@ L1 TLBs and invalidations
 - An answer with ``rsp_use_once`` set serves the access that waits for it,
   but the L1 TLB must not keep it. An invalidation must reach ``inv_valid``
   no later than the L1 TLBs carry it out.
+- ``rsp_use_once`` does not cover an invalidation in the response's own
+  cycle. An L1 TLB that carries out an invalidation in the cycle in which it
+  reaches ``inv_valid`` must take a response of that cycle before it carries
+  out the invalidation, or it keeps a translation that the invalidation
+  removed.
 - An L1 TLB must not send a request with an id whose earlier request on that
   port is still unanswered.
 - The hypervisor sends a context or all invalidation after it changes host
