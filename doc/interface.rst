@@ -513,7 +513,7 @@ A write of the bit changes nothing that is already under way:
 - A double hit that read 1 is answered at c+5, even if the bit is cleared before then.
 - A lookup that is looked up again after a refill reads the bit anew at its second look, whose cycle is not seen at the ports. A lookup whose first probe came before a write of the bit and whose answer comes after it may therefore be answered by either value.
 
-In A0 and B1 bit 2 of ``CTRL`` reads 0 and a write to it has no effect. ``ID`` bits 7:4 read 2 in B2.
+``ID`` bits 7:4 read 2 in B2.
 
 Misses and walks
 ~~~~~~~~~~~~~~~~
