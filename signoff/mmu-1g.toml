@@ -558,6 +558,15 @@ what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the block answers OKAY or SLVERR only, so the low bit of a response is always 0"
 
+# A fall of the pin close to the edge can leave the two valids low a cycle
+# later, while the master is in reset.
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_config.u_axi_slave.axi_bvalid$_DFF_P_", "u_config.u_axi_slave.axi_rvalid$_DFF_P_"]
+modes = ["func"]
+reason = "the AXI4-Lite reset pin clears axi_bvalid and axi_rvalid at the edge that samples it low; only its fall matters, because the synchronized reset holds both low until after its rise"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_n", "axi_aresetn"]

@@ -24,8 +24,8 @@ layers = ["M8", "M9"]
 except = ["u_config.u_regs.double_hit$_DFF_P_", "u_lookup.ev_double_hit$_DFF_P_", "u_lookup.marked1$_DFFE_PP_",
           "u_lookup.several_sizes$_DFF_P_", "u_walk_unit.u_miss_queue.arrival_double_hit$_DFFE_PP_",
           "u_lookup.several_giga$_DFF_P_", "u_lookup.double_giga$_DFF_P_",
-          "u_walk_unit.u_miss_queue.arrival_double_giga$_DFFE_PP_"]
-reason = "the eight B1 registers are new clock sinks, each on an existing leaf of the A0 tree"
+          "u_walk_unit.u_miss_queue.arrival_double_giga$_DFFE_PP_", "u_lookup.marked_giga1$_DFFE_PP_"]
+reason = "the nine B1 registers are new clock sinks, each on an existing leaf of the A0 tree"
 
 [[goal]]
 figure = "cells_added"
@@ -578,6 +578,15 @@ reason = "the top byte of each 128-bit entry of a walk line, which no radix, con
 what = "constant_output"
 names = ["axi_bresp[0]", "axi_rresp[0]"]
 reason = "the block answers OKAY or SLVERR only, so the low bit of a response is always 0"
+
+# A fall of the pin close to the edge can leave the two valids low a cycle
+# later, while the master is in reset.
+[[crossing]]
+scheme = "other"
+from = ["axi_aresetn"]
+to = ["u_config.u_axi_slave.axi_bvalid$_DFF_P_", "u_config.u_axi_slave.axi_rvalid$_DFF_P_"]
+modes = ["func"]
+reason = "the AXI4-Lite reset pin clears axi_bvalid and axi_rvalid at the edge that samples it low; only its fall matters, because the synchronized reset holds both low until after its rise"
 
 [[crossing]]
 scheme = "synchroniser"
