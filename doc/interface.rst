@@ -471,7 +471,7 @@ A successful walk writes its translation into the array of its page size. Each w
    * - 127:94
      - zero
 
-Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set in the array whose entry it returns and in no other array, a lookup with an illegal access type updates none, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. A hit of a lookup accepted in cycle c updates the bits at the end of c+4. A refill takes its victim from the bits as they are at the end of r-5, a hit that lands then included, and updates them at the end of r-4, where r is the cycle in which the answer of its walk's first miss leaves. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree, in the same cycle in which its own 1 GB translation, if it has one, is recorded as used. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
+Replacement is tree pseudo-LRU: three bits per 4 KB set, one per 64 KB and 2 MB set, and 15 bits for the 1 GB array. A hit updates the bits of its set in the array whose entry it returns and in no other array, a lookup with an illegal access type updates none, and a refill updates them in its own pipeline slot, so back-to-back refills to one set take different ways. A hit of a lookup accepted in cycle c updates the bits at the end of c+4. A refill takes its victim from the bits as they are at the end of r-5, a hit that lands then included, and updates them at the end of r-4, where r is the cycle in which the answer of its walk's first miss leaves. When a hit and a refill update one set in the same cycle, the hit is applied first, so the refilled way is the most recently used. The sweep and every invalidate-all clear the bits, and in B1 a marked refill that empties the 1 GB array clears its tree. The tree's victim is the way that its bits point at: bit 0 picks the pair (0 = ways 0 and 1), bits 1 and 2 the way within the pair, and a use points them away from the way used. The 1 GB array's 15 bits form the same tree over 16 entries, node *n* having children 2 *n* + 1 and 2 *n* + 2, so refills from empty go to entries 0, 8, 4, 12 and so on. A refill writes the way that already holds the page if the probe of its miss saw one, otherwise the pseudo-LRU victim.
 
 When a lookup hits in more than one page size, the larger page is returned. Within one array the lowest hitting way is taken. Two ways can hold one page only when two walks of different 4 KB pages of one large page were in flight together; both then hold the same translation.
 
@@ -492,7 +492,7 @@ A double hit that starts a walk marks it. The refill slot of a marked walk remov
 - If the double hit's probe hit in the 1 GB array, the whole 1 GB array is emptied, the entries of every context included, and its pseudo-LRU bits are cleared. Nothing else changes: the walk cache, the guest-to-host cache, the flag of `Large guest pages on small host pages`_, ``CNT_INV`` and ``STATUS.INV_OVERFLOW`` stay as they are. If the probe did not hit in the 1 GB array, that array is left alone.
 - In the SRAM arrays only the pseudo-LRU bits of the set that receives the translation are updated, as for any refill.
 
-Let r be the cycle in which the answer of the walk's first miss leaves. The refill's slot is accepted in cycle r-5, and at the end of cycle r-4 it writes the SRAM sets and, where its double hit took in the 1 GB array, empties that array. Both happen in the same cycle, and a 1 GB translation of the walk itself is written in that cycle too and stays, as the only entry that the tree counts as used. A lookup accepted in cycle r-4 or later reads the purged sets and finds only 1 GB entries written by the refill or after it. One accepted in cycle r-6 or earlier reads the sets before the purge and compares the 1 GB array before the clear, so it still finds the doubled page in both sizes, and it may hit a 1 GB entry of another page that the clear removes. Hits of lookups that read the 1 GB array before the clear can update its tree after it, so which 1 GB entry a later refill replaces is left free until the next invalidate-all or sweep.
+Let r be the cycle in which the answer of the walk's first miss leaves. The refill's slot is accepted in cycle r-5. The SRAM sets, and a 1 GB translation, are written at the end of cycle r-4, like any refill. The 1 GB array is emptied at the end of cycle r-5, so a 1 GB translation of the walk itself stays. A lookup accepted in cycle r-4 or later sees both the purge and the clear. One accepted in cycle r-6 reads the SRAM sets before the purge but compares the 1 GB array after the clear, so none of its hits is taken, in any size. It is handled as a miss, counts as one if this was its first probe, and is looked up again if the refill maps its address, or else walked. One accepted in cycle r-7 or earlier sees neither, so it finds a doubled page in both sizes and may hit a 1 GB entry that the clear removes. Walk answers never take two pipeline slots in a row, so no other refill is written in the cycle of the clear. Hits of lookups that read the 1 GB array before the clear can update its tree after it, so which 1 GB entry a later refill replaces is left free until the next invalidate-all or sweep.
 
 Emptying the whole 1 GB array needs no logic for each entry, which keeps the change within the ECO's cell limit. Other 1 GB pages then cost a walk each, once for each marked walk whose double hit took in the 1 GB array. Such double hits come back only while the tables or a stale cache entry keep giving the region's pages in another size, so a 64 KB run that mixes leaves with and without S, which doubles pages without a 1 GB entry, never empties the array.
 
@@ -503,7 +503,7 @@ No double hit loops. Every miss that reaches the walk unit is answered by the wa
 The B2 switch
 ~~~~~~~~~~~~~
 
-B2 is B1 with one control bit, ``CTRL.DOUBLE_HIT_OFF`` (bit 2). It resets to 0, so a B2 block out of reset answers lookups exactly as B1 does, and only ``ID`` differs. While the bit is 1, a double hit is answered as A0 answers it: the larger page is returned at c+5 with its own permission check, the pseudo-LRU bits are updated as for any hit (see Lookup arrays), it counts in ``CNT_HIT``, and no walk is started, so no walk is marked and nothing is purged. A refill of the page written after such a probe does not change its answer. ``STATUS.DOUBLE_HIT`` still records every double hit while the bit is 1, at the same cycles as in B1, so software can see that doubled pages exist while the rule is off. A lookup with an illegal access type is answered with fault 7 whatever the bit.
+B2 is B1 with one control bit, ``CTRL.DOUBLE_HIT_OFF`` (bit 2). It resets to 0, so a B2 block out of reset answers lookups exactly as B1 does, and only ``ID`` differs. While the bit is 1, a double hit is answered as A0 answers it: the larger page is returned at c+5 with its own permission check, the pseudo-LRU bits are updated as for any hit (see Lookup arrays), it counts in ``CNT_HIT``, and no walk is started, so no walk is marked and nothing is purged. A refill of the page written after such a probe does not change its answer. ``STATUS.DOUBLE_HIT`` still records every double hit while the bit is 1, at the same cycles as in B1, so software can see that doubled pages exist while the rule is off. A lookup with an illegal access type is answered with fault 7 whatever the bit, and a lookup accepted in cycle r-6 of a marked refill that empties the 1 GB array is handled as a miss whatever the bit (see Double hits in B1).
 
 Each probe, a second look included, reads the bit once, in its own cycle c+3, and is handled from then on by the value that it read. The bit takes a written value at the end of the ``clk`` cycle two cycles before the first cycle of the write response. With b the first ``clk`` cycle in which ``axi_bvalid`` is high for the write, the first probe of a lookup accepted in cycle b-5 or earlier reads the old value, and that of a lookup accepted in b-4 or later reads the new one.
 
@@ -590,7 +590,7 @@ The rows marked B1 hold for B2 while ``CTRL.DOUBLE_HIT_OFF`` is 0. While it is 1
    * - B1: a double hit and an invalidation
      - A double hit accepted in or before the invalidation's cycle is ordered before it. Its walk, if the invalidation finds it in flight, goes stale, answers with ``rsp_use_once`` set and removes nothing. For an invalidation that arrives in the last cycles before the walk's slot, whether the walk writes, and so whether it empties the 1 GB array, is free, since the invalidation's own slots come after that slot. An address invalidation of the page removes both entries, as in A0.
    * - B1: a marked refill and lookups of other pages
-     - With r the cycle of the walk's first answer, the refill's slot is accepted in r-5 and purges the page's SRAM sets and empties the 1 GB array together at the end of r-4. A probe accepted in cycle r-6 or earlier sees the arrays as they were before both, so it may still hit a 1 GB entry that the refill clears. One accepted in cycle r-4 or later sees them after both, so it finds only 1 GB entries written by the refill or after it.
+     - With r the cycle of the walk's first answer, a probe accepted in cycle r-7 or earlier may still hit a 1 GB entry that the refill clears. A probe accepted in cycle r-6 takes none of its hits and is handled as a miss, because it reads the SRAM sets before the purge and the 1 GB array after the clear. One accepted in cycle r-4 or later finds only 1 GB entries written after the clear. The writes of the page's SRAM sets are ordered like those of any refill (see A refill and a probe of its page).
    * - B1: a double hit and a core reset
      - The reset drops the miss without a response, the sweep removes every entry, and ``STATUS.DOUBLE_HIT`` returns to 0. An AXI4-Lite reset alone does not change the bit, except that a write of 1 whose address and data were both taken before the AXI reset takes effect may or may not be carried out, and gets no response.
    * - B1: a write of 1 to ``STATUS.DOUBLE_HIT`` and a double hit

@@ -720,7 +720,7 @@ For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and 
 - The four c+4 hit registers drop their hit when two sizes hit, and a new flop carries that condition to c+4. Everything behind c+4 (merge, pseudo-LRU, replay, counters, responses) keeps A0's logic, so the ECO touches none of it. The paths into those registers had over 700 ps of setup slack at SS.
 - The double-hit event flop at c+5, the sticky status bit and the stepping field of ``ID`` in the register block.
 - The mark rides in bits 1:0 of the miss queue leader's link field, which a leader never uses: bit 0 marks the walk and bit 1 says that the double hit took in the 1 GB array. That takes a flop at c+4 and one at c+5 for the 1 GB bit, two in the queue's arrival register and one beside ``victim1`` at c+1.
-- The marked refill's c+1 slot writes every way of the page's sets (each way's write enable and the valid bit of its write data). If its double hit took in the 1 GB array, the refill's slot empties that array through its invalidate-all input in cycle c, one cycle before the write, so that a 1 GB answer stays. Clearing only the page's 1 GB entries took about 95 cells (doc/design_review.rst, rows 34 and 35).
+- The marked refill's c+1 slot writes every way of the page's sets (each way's write enable and the valid bit of its write data). If its double hit took in the 1 GB array, the refill's slot empties that array through its invalidate-all input in cycle c, one cycle before the write, so that a 1 GB answer stays. The lookup whose 1 GB compare comes in the cycle after that clear read the SRAM sets before the purge, so two more flops carry the clear to its c+3, where its hits are dropped as for a double hit. Clearing only the page's 1 GB entries took about 95 cells (doc/design_review.rst, rows 34 and 35).
 
 The RTL change is the patch eco/b1_rtl.patch, and the bench's is eco/b1_tb.patch; ``make b1-sources`` applies both to a copy, so rtl/ and tb/ stay A0's and make still rebuilds A0. The ECO itself is a script on A0's routed database (eco/eco.mk). It synthesizes the patched copy as A0 is synthesized, and ``scripts/eco_patch`` matches the B1 netlist against A0's routed one by simulation at the registers, ports and macro pins, so that only logic with no counterpart in A0 is added and the rest is reused. ``flow/eco.tcl`` then places the new cells beside what they connect to with every other cell locked, puts each new flop on an existing clock leaf next to it and into the nearest scan chain, and routes only the changed nets.
 

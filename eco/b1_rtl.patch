@@ -111,25 +111,23 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  );
  
    // SLOT REGISTER (C)
-@@ -183,6 +188,8 @@
+@@ -183,6 +188,7 @@
    logic [7:0] set_64k;
    logic [7:0] set_2m;
    logic [3:0] victim1;
 +  logic       marked1;      // walk answer whose walk a double hit started
-+  logic       marked_giga1; // one whose double hit took in the 1 GB array
  
    always_ff @(posedge clk) begin
      if (entering_kind != '0) begin
-@@ -193,6 +200,8 @@
+@@ -193,6 +199,7 @@
      end
      if (entering_kind.done) begin
        victim1 <= entering_victim;
 +      marked1 <= done_marked;
-+      marked_giga1 <= done_marked_giga;
      end
      if (kind1 != '0) begin
        slot2 <= slot1;
-@@ -228,6 +237,14 @@
+@@ -228,6 +235,14 @@
    logic       refill_64k;
    logic       refill_2m;
    logic       refill_1g;
@@ -144,7 +142,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
  
    logic [3:0] match_4k;        // c+2 compare registers, read by a clear slot
    logic [1:0] match_64k;
-@@ -252,17 +269,28 @@
+@@ -252,17 +267,28 @@
    assign refill_2m  = refill && result1.size == SIZE_2M;
    assign refill_1g  = refill && result1.size == SIZE_1G;
  
@@ -179,7 +177,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    end
  
    // WRITE DATA
-@@ -310,7 +338,7 @@
+@@ -310,7 +336,7 @@
      .ce           (ce_4k[0]),
      .we           (we_4k[0]),
      .addr         (set_4k),
@@ -188,7 +186,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -324,7 +352,7 @@
+@@ -324,7 +350,7 @@
      .ce           (ce_4k[1]),
      .we           (we_4k[1]),
      .addr         (set_4k),
@@ -197,7 +195,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -338,7 +366,7 @@
+@@ -338,7 +364,7 @@
      .ce           (ce_4k[2]),
      .we           (we_4k[2]),
      .addr         (set_4k),
@@ -206,7 +204,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -352,7 +380,7 @@
+@@ -352,7 +378,7 @@
      .ce           (ce_4k[3]),
      .we           (we_4k[3]),
      .addr         (set_4k),
@@ -215,7 +213,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:8]),
      .ctx          (slot2.request.ctx),
-@@ -366,7 +394,7 @@
+@@ -366,7 +392,7 @@
      .ce           (ce_64k[0]),
      .we           (we_64k[0]),
      .addr         (set_64k),
@@ -224,7 +222,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:12]),
      .ctx          (slot2.request.ctx),
-@@ -380,7 +408,7 @@
+@@ -380,7 +406,7 @@
      .ce           (ce_64k[1]),
      .we           (we_64k[1]),
      .addr         (set_64k),
@@ -233,7 +231,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:12]),
      .ctx          (slot2.request.ctx),
-@@ -394,7 +422,7 @@
+@@ -394,7 +420,7 @@
      .ce           (ce_2m[0]),
      .we           (we_2m[0]),
      .addr         (set_2m),
@@ -242,7 +240,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:17]),
      .ctx          (slot2.request.ctx),
-@@ -408,7 +436,7 @@
+@@ -408,7 +434,7 @@
      .ce           (ce_2m[1]),
      .we           (we_2m[1]),
      .addr         (set_2m),
@@ -251,21 +249,21 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare      (compare2),
      .tag          (slot2.request.vpn[39:17]),
      .ctx          (slot2.request.ctx),
-@@ -423,6 +451,13 @@
+@@ -423,6 +449,13 @@
    page_t      giga_page2;
    logic       giga_touch;
    logic [3:0] giga_touch_entry;
 +  logic       giga_flush;
 +
 +  // A walk marked by a double hit that took in the 1 GB array empties that
-+  // array through the invalidate-all input in its c+1 slot, together with
-+  // the purge of the SRAM sets, so that no probe sees one without the other.
-+  // Its own 1 GB translation, written in the same cycle, wins over the clear.
-+  assign giga_flush = refill && marked_giga1;
++  // array in the cycle its slot enters, through the invalidate-all input, so
++  // that its own 1 GB translation written at c+1 stays. The victim was taken
++  // before the clear.
++  assign giga_flush = entering_kind.done && done_write && done_marked_giga;
  
    mmu_giga_array u_tlb1g (
      .clk            (clk),
-@@ -435,7 +470,7 @@
+@@ -435,7 +468,7 @@
      .refill_tag     (slot1.request.vpn[39:18]),
      .refill_page    (refill_page),
      .clear          (kind1.clear),
@@ -274,7 +272,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .compare        (compare2),
      .tag            (slot2.request.vpn[39:18]),
      .ctx        (slot2.request.ctx),
-@@ -461,10 +496,29 @@
+@@ -461,10 +494,43 @@
    logic       hit_1g;
    logic [3:0] entry_1g;
    page_t      select_1g;
@@ -282,6 +280,9 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
 +  logic       several_sizes;
 +  logic       several_giga;     // one of those sizes was 1 GB
 +  logic       double_giga;
++  logic       giga_flushed2;    // the 1 GB array was emptied at the end of the last cycle
++  logic       giga_flushed3;
++  logic       drop3;
 +
 +  // DOUBLE HIT
 +  // A page held in two sizes is trusted in neither. Its lookup reaches c+4
@@ -296,40 +297,51 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
 +    several_giga  <= several_sizes3 && giga_hit2;
 +    double_giga   <= several_giga;
 +  end
++
++  // A lookup whose compare came right after a marked refill emptied the 1 GB
++  // array read the SRAM sets before that refill purged them, so it may see a
++  // doubled page in its smaller size alone. Its hits are dropped too, so it
++  // is looked up again after the purge or walked.
++  always_ff @(posedge clk) begin
++    giga_flushed2 <= giga_flush;
++    giga_flushed3 <= giga_flushed2;
++  end
++
++  assign drop3 = several_sizes3 || giga_flushed3;
  
    mmu_way_select #(.WAYS(4), .WAY_BITS(2)) u_select4k (
      .clk      (clk),
      .way_hit  (match_4k),
-+    .drop     (several_sizes3),
++    .drop     (drop3),
      .way_page (page_4k),
      .hit      (hit_4k),
      .way      (way_4k),
-@@ -474,6 +528,7 @@
+@@ -474,6 +540,7 @@
    mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select64k (
      .clk      (clk),
      .way_hit  (match_64k),
-+    .drop     (several_sizes3),
++    .drop     (drop3),
      .way_page (page_64k),
      .hit      (hit_64k),
      .way      (way_64k),
-@@ -483,6 +538,7 @@
+@@ -483,6 +550,7 @@
    mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select2m (
      .clk      (clk),
      .way_hit  (match_2m),
-+    .drop     (several_sizes3),
++    .drop     (drop3),
      .way_page (page_2m),
      .hit      (hit_2m),
      .way      (way_2m),
-@@ -491,7 +547,7 @@
+@@ -491,7 +559,7 @@
  
    // The 1 GB array selects in c+2, so its result waits here one cycle.
    always_ff @(posedge clk) begin
 -    hit_1g <= giga_hit2;
-+    hit_1g <= giga_hit2 && !several_sizes3;
++    hit_1g <= giga_hit2 && !drop3;
    end
  
    always_ff @(posedge clk) begin
-@@ -505,6 +561,7 @@
+@@ -505,6 +573,7 @@
  
    logic         lookup_hit;
    logic         lookup_miss;
@@ -337,7 +349,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    logic [1:0]   hit_size;
    logic         respond;
    translation_t answer;
-@@ -518,12 +575,14 @@
+@@ -518,12 +587,14 @@
      .page_2m     (select_2m),
      .hit_1g      (hit_1g),
      .page_1g     (select_1g),
@@ -352,7 +364,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      .hit_size    (hit_size),
      .respond     (respond),
      .answer      (answer)
-@@ -737,6 +796,7 @@
+@@ -737,6 +808,7 @@
        ev_hit    <= 1'b0;
        ev_miss   <= 1'b0;
        ev_fault  <= 1'b0;
@@ -360,7 +372,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
      end
      else begin
        ev_lookup <= accept_i || accept_d;
-@@ -744,7 +804,14 @@
+@@ -744,7 +816,14 @@
        ev_hit    <= lookup_hit && !kind4.replay;
        ev_miss   <= lookup_miss && !kind4.replay;
        ev_fault  <= respond && answer.fault;

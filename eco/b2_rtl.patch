@@ -17,7 +17,7 @@ diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
      .miss_valid         (miss_valid),
      .miss_request       (miss_request),
      .miss_double_hit    (miss_double_hit),
-@@ -386,7 +388,8 @@
+@@ -387,7 +389,8 @@
      .ev_walk_error   (ev_walk_error),
      .sweep_busy      (sweep_busy),
      .ctx_base        (ctx_base),
@@ -30,7 +30,7 @@ diff -ruN a/rtl/mmu.sv b/rtl/mmu.sv
 diff -ruN a/rtl/mmu_config.sv b/rtl/mmu_config.sv
 --- a/rtl/mmu_config.sv
 +++ b/rtl/mmu_config.sv
-@@ -42,7 +42,8 @@
+@@ -43,7 +43,8 @@
  
    // CONFIGURATION
    output logic [39:0] ctx_base,
@@ -40,7 +40,7 @@ diff -ruN a/rtl/mmu_config.sv b/rtl/mmu_config.sv
  );
  
    logic        write_request;
-@@ -121,7 +122,8 @@
+@@ -123,7 +124,8 @@
      .ev_walk_error   (ev_walk_error),
      .sweep_busy      (sweep_busy),
      .ctx_base        (ctx_base),
@@ -61,7 +61,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    output logic         miss_valid,
    output request_t     miss_request,
    output logic         miss_double_hit,
-@@ -493,6 +494,7 @@
+@@ -495,6 +496,7 @@
    logic [3:0] entry_1g;
    page_t      select_1g;
    logic       several_sizes3;
@@ -69,7 +69,7 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    logic       several_sizes;
    logic       several_giga;     // one of those sizes was 1 GB
    logic       double_giga;
-@@ -500,11 +502,15 @@
+@@ -505,11 +507,15 @@
    // DOUBLE HIT
    // A page held in two sizes is trusted in neither. Its lookup reaches c+4
    // with every size's hit dropped, so it is handled as a miss from there on,
@@ -86,42 +86,15 @@ diff -ruN a/rtl/mmu_lookup_pipe.sv b/rtl/mmu_lookup_pipe.sv
    always_ff @(posedge clk) begin
      several_sizes <= several_sizes3;
      several_giga  <= several_sizes3 && giga_hit2;
-@@ -514,7 +520,7 @@
-   mmu_way_select #(.WAYS(4), .WAY_BITS(2)) u_select4k (
-     .clk      (clk),
-     .way_hit  (match_4k),
--    .drop     (several_sizes3),
-+    .drop     (drop_hits3),
-     .way_page (page_4k),
-     .hit      (hit_4k),
-     .way      (way_4k),
-@@ -524,7 +530,7 @@
-   mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select64k (
-     .clk      (clk),
-     .way_hit  (match_64k),
--    .drop     (several_sizes3),
-+    .drop     (drop_hits3),
-     .way_page (page_64k),
-     .hit      (hit_64k),
-     .way      (way_64k),
-@@ -534,7 +540,7 @@
-   mmu_way_select #(.WAYS(2), .WAY_BITS(1)) u_select2m (
-     .clk      (clk),
-     .way_hit  (match_2m),
--    .drop     (several_sizes3),
-+    .drop     (drop_hits3),
-     .way_page (page_2m),
-     .hit      (hit_2m),
-     .way      (way_2m),
-@@ -543,7 +549,7 @@
- 
-   // The 1 GB array selects in c+2, so its result waits here one cycle.
-   always_ff @(posedge clk) begin
--    hit_1g <= giga_hit2 && !several_sizes3;
-+    hit_1g <= giga_hit2 && !drop_hits3;
+@@ -525,7 +531,7 @@
+     giga_flushed3 <= giga_flushed2;
    end
  
-   always_ff @(posedge clk) begin
+-  assign drop3 = several_sizes3 || giga_flushed3;
++  assign drop3 = drop_hits3 || giga_flushed3;
+ 
+   mmu_way_select #(.WAYS(4), .WAY_BITS(2)) u_select4k (
+     .clk      (clk),
 diff -ruN a/rtl/mmu_merge.sv b/rtl/mmu_merge.sv
 --- a/rtl/mmu_merge.sv
 +++ b/rtl/mmu_merge.sv

@@ -79,15 +79,14 @@ module mmu_giga_array
 
     assign refill_here = refill && refill_entry == 4'(e);
 
-    // A refill keeps its entry through an invalidate-all of the same cycle.
     always_ff @(posedge array_clk) begin
-      if (reset) begin
+      if (reset || clear_all) begin
         valid[e] <= 1'b0;
       end
       else if (refill_here) begin
         valid[e] <= 1'b1;
       end
-      else if (clear_all || (clear && match_q[e])) begin
+      else if (clear && match_q[e]) begin
         valid[e] <= 1'b0;
       end
     end

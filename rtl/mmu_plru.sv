@@ -112,8 +112,7 @@ module mmu_plru #(
 
   // UPDATES
   // A refill in c+1 and an older hit in c+4 can meet in one set. The hit is
-  // applied first so that the refill's way is the most recent one, and a
-  // clear of the same cycle comes before the refill too.
+  // applied first so that the refill's way is the most recent one.
   for (genvar s = 0; s < SETS; s++) begin : g_set
     logic [NODES-1:0] next;
 
@@ -122,11 +121,11 @@ module mmu_plru #(
       if (hit_valid && hit_set == SET_BITS'(s)) begin
         next = (next & ~hit_mask) | hit_value;
       end
-      if (clear_valid && clear_set == SET_BITS'(s)) begin
-        next = '0;
-      end
       if (refill_valid && refill_set == SET_BITS'(s)) begin
         next = (next & ~refill_mask) | refill_value;
+      end
+      if (clear_valid && clear_set == SET_BITS'(s)) begin
+        next = '0;
       end
     end
 

@@ -24,8 +24,9 @@ layers = ["M8", "M9"]
 except = ["u_config.u_regs.double_hit$_DFF_P_", "u_lookup.ev_double_hit$_DFF_P_", "u_lookup.marked1$_DFFE_PP_",
           "u_lookup.several_sizes$_DFF_P_", "u_walk_unit.u_miss_queue.arrival_double_hit$_DFFE_PP_",
           "u_lookup.several_giga$_DFF_P_", "u_lookup.double_giga$_DFF_P_",
-          "u_walk_unit.u_miss_queue.arrival_double_giga$_DFFE_PP_", "u_lookup.marked_giga1$_DFFE_PP_"]
-reason = "the nine B1 registers are new clock sinks, each on an existing leaf of the A0 tree"
+          "u_walk_unit.u_miss_queue.arrival_double_giga$_DFFE_PP_", "u_lookup.giga_flushed2$_DFF_P_",
+          "u_lookup.giga_flushed3$_DFF_P_"]
+reason = "the ten B1 registers are new clock sinks, each on an existing leaf of the A0 tree"
 
 [[goal]]
 figure = "cells_added"
