@@ -39,18 +39,20 @@ set clock_layers M4-M7
 # REPAIR
 # Hold is repaired at the fast corner up to hold_margin and no further. The
 # margin covers what sign-off's extraction and flat timing at the top find
-# worse than the flow.
-set hold_margin 5
+# worse than the flow. Sign-off read internal hold up to 1.8 ps worse than
+# the flow's final timing, so the margin is 7 ps to keep 5 ps at sign-off.
+set hold_margin 7
 set hold_repair_options {}
 
 # Inputs are held to port_hold_margin more than other paths, and the port
 # budgets' reference register is chosen from arrivals with wires (see
-# read_constraints). On 1g's first routed layout, sign-off read input hold
-# up to 5.8 ps worse than the flow did with the reference chosen on wires,
-# and 2.9 ps worse on the scan inputs, whose launch shares no part of the
-# tree with the capture.
+# read_constraints). Sign-off picks its own reference register from its own
+# extraction, and one with a longer gated path to the clock pin lowers every
+# input's hold by half its spread between early and late arrival. On the
+# first A0 layout with these settings at a margin of 6 ps, inputs lost 2.5 ps
+# from global to detailed routing and another 5.1 ps at sign-off.
 set port_reference_on_wires 1
-set port_hold_margin 6
+set port_hold_margin 8
 
 # TAPS
 set tap_distance 25
