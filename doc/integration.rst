@@ -45,34 +45,45 @@ core's clock unit, with its rising edges on every other rising edge of
 clocks taken in phase at the block's pins, so the chip must deliver them in
 phase there. Both trees start at their pins.
 
-Port budgets count from the mean clock arrival at the port registers, not
-from the clock pin. The block's own insertion delay therefore lies inside
-the budgets, and the chip balances its clock to the block's pin against its
-other sinks with the insertion delay below (A0, ``runs/signoff_11.rst``;
-B1 and B2 differ by 0.3 ps at most).
+Port budgets count from the mean arrival of ``clk`` at its registers, not
+from the clock pin, and so do the AXI4-Lite budgets. The block's own
+insertion delay therefore lies inside the budgets. The chip delivers ``clk``
+and ``axi_clk`` in phase at the pins and balances the pair against its other
+sinks with the one insertion delay below, that of ``clk`` (A0,
+``runs/signoff_16.rst``; B1 and B2 differ by 0.3 ps at most). The
+``axi_clk`` registers are clocked later by the gap in the table, and the
+AXI4-Lite budgets are widened by it against ``axi_clk``'s own reference
+register (``constraints/mmu_axi_phase.sdc``). A chip that balances
+``axi_clk`` against a figure of its own puts the two pins apart, which
+neither the AXI4-Lite ports nor the register crossings between the clocks
+were signed off for.
 
 .. list-table::
    :header-rows: 1
 
    * - Corner
-     - ``clk`` mean arrival at the registers
-     - ``axi_clk`` mean arrival
+     - Insertion delay of the pair (``clk`` at its registers)
+     - ``axi_clk`` registers, later by
    * - SS
-     - 276.2 ps
-     - 308.5 ps
+     - 256.5 ps
+     - 30.4 ps
    * - TT
-     - 208.7 ps
-     - 228.4 ps
+     - 191.5 ps
+     - 20.7 ps
    * - FF
-     - 170.8 ps
-     - 181.1 ps
+     - 155.3 ps
+     - 13.0 ps
 
-Inputs are timed with a minimum delay of 0 against that mean arrival and
-10 ps of hold uncertainty, so a neighbour may change an input right at the
-clock edge. Outputs have a minimum delay of 0 as well. Every port path
-keeps at least the flow's hold margin of 5 ps beyond that at FF, in both
-modes, so a top whose drivers launch up to 5 ps before the mean arrival
-needs no hold repair of its own on them:
+The insertion delay is the arrival at sign-off's reference register for
+``clk``, the one nearest the mean at every corner, and the gap is the
+difference of the two means that the constraints measure.
+
+Inputs are timed with a minimum delay of 0 against that arrival and 10 ps
+of hold uncertainty, so a neighbour may change an input right at the clock
+edge. Outputs have a minimum delay of 0 as well. Every port path keeps at
+least the flow's hold margin of 5 ps beyond that at FF, in both modes, so a
+top whose drivers launch up to 5 ps before the insertion delay needs no hold
+repair of its own on them:
 
 .. list-table::
    :header-rows: 1
@@ -82,25 +93,30 @@ needs no hold repair of its own on them:
      - Path
      - Run
    * - A0
-     - +5.2 ps
-     - ``axi_wdata[2]`` to ``u_config.u_axi_slave.write_data[2]``
-     - ``runs/signoff_15.rst``
+     - +5.3 ps
+     - ``scan_in[2]`` to ``u_lookup.u_plru2m.state[70]`` (scan input)
+     - ``runs/signoff_16.rst``
    * - B1
-     - +5.4 ps
-     - ``axi_wdata[2]`` to ``u_config.u_axi_slave.write_data[2]``
-     - ``runs/signoff_15.rst``
+     - +7.0 ps
+     - ``scan_in[2]`` to ``u_lookup.u_plru2m.state[70]`` (scan input)
+     - ``runs/signoff_16.rst``
    * - B2
-     - +5.4 ps
-     - ``axi_wdata[2]`` to ``u_config.u_axi_slave.write_data[2]``
-     - ``runs/signoff_15.rst``
+     - +5.5 ps
+     - ``scan_in[2]`` to ``u_lookup.u_plru2m.state[70]`` (scan input)
+     - ``runs/signoff_16.rst``
    * - 1g
-     - +7.4 ps
-     - ``inv_context[7]`` to ``u_inv_queue.accepted_context[7]``
-     - ``runs/signoff_15.rst``
+     - +12.5 ps
+     - ``fill_in_data[52]`` to ``u_fill_stage.fill_out_data[52]``
+     - ``runs/signoff_16.rst``
+
+The AXI4-Lite inputs keep +19.1 ps or more in A0, B1 and B2 and +26.3 ps in
+1g.
 
 ``rst_n`` and ``axi_aresetn`` are asynchronous at the pins, active low, and
 each passes a two-flop synchronizer in its own domain. A reset takes effect
-two or three cycles of its clock after the pin falls. Each pin must stay low
+two or three cycles of its clock after the pin falls, except that
+``axi_bvalid`` and ``axi_rvalid`` fall at the first ``axi_clk`` edge that
+samples ``axi_aresetn`` low. Each pin must stay low
 for at least four cycles of its own clock, because a shorter pulse may act on
 nothing or take effect after the pin has risen.
 

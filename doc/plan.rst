@@ -204,9 +204,9 @@ Each walker owns one miss and has at most one read outstanding, tagged with its 
 Clocks and resets
 -----------------
 
-``clk`` runs at 1.25 ns. ``axi_clk`` is made by the core's clock unit by dividing ``clk`` by two, so its rising edges coincide with every other rising edge of ``clk``. The two are one synchronous, related pair. The constraints declare both at their ports in phase, time the AXI4-Lite ports against ``axi_clk`` itself, and time paths between the clocks over one ``clk`` period. Only the AXI4-Lite handshake registers are on ``axi_clk``. Configuration registers and counters are on ``clk``.
+``clk`` runs at 1.25 ns. ``axi_clk`` is made by the core's clock unit by dividing ``clk`` by two, so its rising edges coincide with every other rising edge of ``clk``. The two are one synchronous, related pair. The constraints declare both at their ports in phase and time paths between the clocks over one ``clk`` period. The chip delivers the pair in phase and balances it against the insertion delay of ``clk``, so the AXI4-Lite budgets count from the mean arrival of ``clk``. They are written against the reference register of ``axi_clk`` and widened at each corner by the gap between the two trees' mean arrivals. Only the AXI4-Lite handshake registers are on ``axi_clk``. Configuration registers and counters are on ``clk``.
 
-Each reset port goes through a two-flop synchronizer behind ``mmu_reset_sync`` in its own domain, and then through a short pipeline of replicated reset registers, one per unit, so that no reset net has to reach every flop in one cycle. No flop has an asynchronous reset, because no ASAP7 scan flop has one. The port-to-first-stage wires are bounded at one period of their clock and have no hold check.
+Each reset port goes through a two-flop synchronizer behind ``mmu_reset_sync`` in its own domain, and then through a short pipeline of replicated reset registers, one per unit, so that no reset net has to reach every flop in one cycle. No flop has an asynchronous reset, because no ASAP7 scan flop has one. The port-to-first-stage wires are bounded at one period of their clock and have no hold check. ``axi_bvalid`` and ``axi_rvalid`` also clear at the first edge that samples ``axi_aresetn`` low, as the AMBA AXI protocol asks of a slave during reset, and that path is bounded in the same way. The synchronized reset holds them low until after the pin rises, so only the pin's fall reaches them.
 
 What a reset of one domain alone does (doc/interface.rst gives the full statement):
 
@@ -715,7 +715,7 @@ Targets
 ECO
 ---
 
-For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and sets ``STATUS.DOUBLE_HIT``, which A0 reserves and reads as zero, and the walk that it starts is marked, so that its refill removes the doubled entries (doc/interface.rst, Double hits in B1). The first estimate was about 50 gates and two flops in the merge. The removal, which the review of the rule kept (doc/design_review.rst, row 21), takes the change to eight flops and 144 cells with the ECO stage's slew repair (runs/signoff_b1_3.rst):
+For B1 a lookup that hits in two page sizes becomes a miss sent to a walker and sets ``STATUS.DOUBLE_HIT``, which A0 reserves and reads as zero, and the walk that it starts is marked, so that its refill removes the doubled entries (doc/interface.rst, Double hits in B1). The first estimate was about 50 gates and two flops in the merge. The removal, which the review of the rule kept (doc/design_review.rst, row 21), takes the change to ten flops and 141 cells with the ECO stage's slew repair (runs/relayout.rst):
 
 - The four c+4 hit registers drop their hit when two sizes hit, and a new flop carries that condition to c+4. Everything behind c+4 (merge, pseudo-LRU, replay, counters, responses) keeps A0's logic, so the ECO touches none of it. The paths into those registers had over 700 ps of setup slack at SS.
 - The double-hit event flop at c+5, the sticky status bit and the stepping field of ``ID`` in the register block.
@@ -731,9 +731,9 @@ B2 adds ``CTRL.DOUBLE_HIT_OFF``, which answers double hits as A0 does (doc/inter
 
 B2 is made on B1's routed database without a new cell, so that only metal masks change. ``scripts/eco_patch`` finds the patch between B1's routed netlist and the synthesized B2 copy as it does for B1. ``scripts/spare_map`` then rebuilds each new cell from the spare kinds, for the least depth first and the fewest spares second, takes each cell's spares from one cluster within 90 um, turns the new register into a free spare flop of its clock, buffers long or heavy nets with spare buffers, and leaves a removed cell in place with its output cut. ``flow/eco_metal.tcl`` reconnects the spares on B1's database. The changed nets are then routed in a session of their own (``flow/eco_metal_route.tcl``), which reads the layout with every other net as special wiring, so that the router neither moves them nor reaches above M5, and ``scripts/hold_wiring`` splices the new wires back. ``flow/eco_metal_finish.tcl`` times the result, writes it out and fails on any cell added, removed, resized or moved. ``scripts/layer_changes`` compares the wiring with B1's layer by layer.
 
-The patch touches six endpoints: the new register, the four c+3 hit registers and the read data of ``CTRL`` bit 2 and of the ``ID`` stepping. In cells it is 24 new cells and 11 cells whose outputs are cut. On spares it takes 77: 57 for the logic and the flop and 20 buffers and inverters on the long nets, the new flop's output among them, in 15 of the 33 clusters. 154 nets are routed again, on M2 to M5. A changed net that only gains pins keeps its wiring, and its new pins are routed as branches to its kept wires. The wire above M5 of a net that must be routed anew is taken over by a changed net of two pins that runs the same way. M6 to M9 and V5 to V8 therefore stay as B1 has them, and a B2 spin changes M1 to M5 and V1 to V4 (runs/b2_eco.rst).
+The patch touches seven endpoints: the new register, the four c+3 hit registers and the read data of ``CTRL`` bit 2 and of the ``ID`` stepping. In cells it is 20 new cells and 7 cells whose outputs are cut. On spares it takes 77: 54 for the logic and the flop and 23 buffers and inverters on the long nets, the new flop's output among them, in 13 of the 33 clusters. 144 nets are routed again, on M2 to M5. A changed net that only gains pins keeps its wiring, and its new pins are routed as branches to its kept wires. The wire above M5 of a net that must be routed anew is taken over by a changed net of two pins that runs the same way. The splice joins a branch that ends inside such a wire's cut-back end to that end with a short wire and a patch of the layer's least area. M6 to M9 and V5 to V8 therefore stay as B1 has them, and a B2 spin changes M1 to M5 and V1 to V4 (runs/b2_eco.rst, runs/relayout.rst).
 
-On the spare base the B1 patch adds 138 cells, removes 6 and resizes 3 A0 cells that drive changed nets, where the stage's repair needed a stronger driver, and moves none (runs/signoff_11.rst).
+On the spare base the B1 patch adds 141 cells, removes 2 and resizes 1 A0 cell that drives a changed net, where the stage's repair needed a stronger driver, and moves none (runs/relayout.rst).
 
 Spare cells
 -----------
@@ -1008,7 +1008,7 @@ Spare fabric
 
 The 1g base already holds B2, so its fabric serves one later fix. It stays at about 1% of the placed cells, as Targets sets it. The unit of Spare cells serves as it is (ten RVT gates, among them a buffer and a delay cell, and one scan flop), since B2's mapping drew on every kind but the ``XOR2`` and the delay cell. The reach of 24 um serves too, and on A0's floorplan it gives the same 33 clusters, two in each channel and the rest in the strips.
 
-A fix takes more spares than it has new cells, because the spare mapper builds each cell from the spare kinds and buffers the long nets. B2's 24 new cells took 77 spares, about three a cell: 57 for the logic and the flop and 20 buffers and inverters, in 15 of the 33 clusters (runs/b2_eco.rst). Counted that way, four clusters (40 gates and 4 flops) hold a fix of about 13 new cells and 4 flops. On the first 1g layout the four nearest clusters lie within 50 um of 88% of the points of the rows and within 75.5 um of every point, the worst at the core's south-west corner, as on A0 (75.7 um). A fix of about 40 new cells draws about 13 units, which the spare mapper takes from clusters up to its 90 um limit, with longer wires, as B2 drew on 15 clusters.
+A fix takes more spares than it has new cells, because the spare mapper builds each cell from the spare kinds and buffers the long nets. B2's 20 new cells took 77 spares, about four a cell: 54 for the logic and the flop and 23 buffers and inverters, in 13 of the 33 clusters (runs/relayout.rst). Counted that way, four clusters (40 gates and 4 flops) hold a fix of about 13 new cells and 4 flops. On the first 1g layout the four nearest clusters lie within 50 um of 88% of the points of the rows and within 75.5 um of every point, the worst at the core's south-west corner, as on A0 (75.7 um). A fix of about 40 new cells draws about 13 units, which the spare mapper takes from clusters up to its 90 um limit, with longer wires, as B2 drew on 13 clusters.
 
 ``flow/spares.tcl`` takes 1.2% of the cells placed when it runs, after the timing-driven global placement and before repair and the trees. In the first 1g layout that was about 40,500 cells, or 486 spares. The 33 clusters of one unit and two ties take 429 of them, and the other 57 give five whole units to the clusters where the placed cells are densest. The fabric thus holds 484 spares, 38 units in 33 clusters with 38 flops (one on ``axi_clk``), which is 1.00% of the 48,345 placed cells of the routed layout. No point of the rows is farther than 24.7 um from a cluster (``scripts/check_targets`` on the first 1g layout, runs/grade_1g_study.rst).
 
