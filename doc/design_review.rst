@@ -415,3 +415,33 @@ The plan was reviewed against the statement of work before any design work, by w
      - Both are proved with a model checker on a miter of the RTL and the mutated copy at one walker on its own clock gate, whose view hides only what the rest of the walk unit does not read. The reading beyond the walker is by hand.
      - runs/mutant_proofs.rst (``make mutant-proofs``, and ``make mutant-proof-bad``, which must fail)
      - pass: both proved; the bad case fails in 32 s
+   * - 68
+     - A nested walk that ends smaller than its guest leaf (a 2 MB guest page on 4 KB host pages) was answered with ``rsp_use_once`` 0, and so were later hits of the 4 KB entries that it wrote. An L1 TLB kept them, and the guest's one address invalidation removed only the invalidated piece at the L1, so the other pieces kept their old real pages.
+     - major
+     - The walk's result carries the mark, the refill writes it into bit 93 of the way's word, and every answer that carries such a translation, from the walk, a waiter or a hit, has ``rsp_use_once`` set.
+     - ``+test=splintered_pages`` (context 37, 2 MB on 4 KB host pages, 1 GB on 2 MB and on 64 KB host pages, waiters and hits), and the scoreboard's rule in every run
+     - pass; fails on the RTL without the mark (runs/signoff_16.rst)
+   * - 69
+     - In B1 a lookup of a doubled page accepted in cycle r-6 of a marked walk that empties the 1 GB array read the SRAM sets before the purge and compared the 1 GB array after the clear, so it found one size and was answered at r-1 with the stale smaller entry.
+     - major
+     - The clear is registered twice, and every hit of the lookup whose 1 GB compare follows it is dropped, so that lookup is looked up again after the purge or walked. Moving the clear into the refill's own slot, with the refill's entry winning, was tried first, but the ECO's patch search could not map it onto A0 (runs/relayout.rst).
+     - no bench case yet: the B1 bench's existing cases pass on the mended B1 (runs/signoff_16.rst), and the case for a lookup in r-6 is open
+     - open
+   * - 70
+     - ``axi_bvalid`` and ``axi_rvalid`` stayed high for two ``axi_clk`` edges after the first edge that samples ``axi_aresetn`` low, where the AMBA AXI protocol asks a slave to drive them low during reset.
+     - moderate
+     - Both flops also clear when the pin itself is sampled low. The synchronized reset holds them low until after the pin rises, and the crossing is listed with its reason.
+     - ``+test=axi_reset`` (responses held, the pin falling at eight phases of ``axi_clk``), and the AXI4-Lite monitor's rule in every run
+     - pass; fails on the RTL that clears them through the synchronizer only (runs/signoff_16.rst)
+   * - 71
+     - The AXI4-Lite budgets counted from the mean arrival of ``axi_clk``, 10.3 ps after that of ``clk`` at FF and 32.3 ps at SS. A chip that delivers the pair in phase and balances it against ``clk`` launches every AXI4-Lite input that much earlier, which took the worst input hold to about -5 ps with the 10 ps uncertainty, and gave the outputs 32.3 ps less setup than signed off.
+     - major
+     - The AXI4-Lite budgets count from the mean arrival of ``clk``, widened against ``axi_clk``'s reference register by the gap between the two at each corner, and the integration notes give one insertion delay for the pair. Every level was laid out again with the reference chosen on wires and inputs held 8 ps more.
+     - sign-off's timing on every level (runs/relayout.rst, runs/signoff_16.rst)
+     - pass: AXI4-Lite input hold +19.1 ps at FF at worst in A0
+   * - 72
+     - B2's metal-only ECO on the new B1 base left 59 wiring faults on a changed net that took over a freed M6 wire: the router's branch ended 4 nm short of the via at the wire's cut-back end, and the splice joins wiring only at centre lines.
+     - moderate
+     - The splice adds the joint and a patch of the layer's least area on it.
+     - ``make b2-gds`` (runs/relayout.rst)
+     - pass: 0 wiring faults, 0 DRC violations, M6 to M9 held
