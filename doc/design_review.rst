@@ -425,8 +425,8 @@ The plan was reviewed against the statement of work before any design work, by w
      - In B1 a lookup of a doubled page accepted in cycle r-6 of a marked walk that empties the 1 GB array read the SRAM sets before the purge and compared the 1 GB array after the clear, so it found one size and was answered at r-1 with the stale smaller entry.
      - major
      - The clear is registered twice, and every hit of the lookup whose 1 GB compare follows it is dropped, so that lookup is looked up again after the purge or walked. Moving the clear into the refill's own slot, with the refill's entry winning, was tried first, but the ECO's patch search could not map it onto A0 (runs/relayout.rst).
-     - no bench case yet: the B1 bench's existing cases pass on the mended B1 (runs/signoff_16.rst), and the case for a lookup in r-6 is open
-     - open
+     - ``+test=b1_giga_window`` (a second lookup of the doubled page from r-8 to r-3, with x held in 1 GB and in 4 KB, 64 KB or 2 MB) and ``+test=b2_giga_window`` (the same with ``CTRL.DOUBLE_HIT_OFF`` set during the walk)
+     - passes on the B1 and B2 RTL; fails in r-6 for each size on copies without the drop (tb README of the B1 and B2 copies)
    * - 70
      - ``axi_bvalid`` and ``axi_rvalid`` stayed high for two ``axi_clk`` edges after the first edge that samples ``axi_aresetn`` low, where the AMBA AXI protocol asks a slave to drive them low during reset.
      - moderate
