@@ -148,8 +148,8 @@ L1 TLBs and invalidations
 Scan
 ----
 
-Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,345 to 1,347
-flops each in A0 and 1,346 to 1,351 in B1 and B2, the 37 spare flops
+Eight chains run from ``scan_in[i]`` to ``scan_out[i]``, of 1,348 to 1,349
+flops each in A0 and 1,348 to 1,354 in B1 and B2, the 37 spare flops
 included. Shift runs both clocks in phase at 100 MHz with ``scan_en``
 high, which also opens every clock gate. The chains invert, because the
 kit's scan flop has only an inverted output. One lockup latch, on chain 7,
@@ -166,16 +166,16 @@ Power
      - Value
      - Run
    * - Power at TT on the bench's workload
-     - 67.1 mW (macros 56.2 mW), an estimate, in each stepping
-     - ``runs/signoff_11.rst``
+     - 67.6 mW (macros 56.2 mW), an estimate, in each stepping
+     - ``runs/signoff_17.rst``
    * - Static drop, VDD and VSS
-     - 9.8 mV (1.40%) and 5.8 mV (0.83%) of 0.7 V, estimates, in each stepping
-     - ``runs/signoff_11.rst``
+     - 9.3 mV (1.33%) and 5.8 mV (0.83%) of 0.7 V, estimates, in each stepping
+     - ``runs/signoff_17.rst``
 
 The drop limit is 2.5% per rail. The block's figure assumes one core bump
 per rail every 50 um directly above it, 16 um pads on a staggered 50 um
 array, fed at the M9 straps under each pad. The drop from the package to
-those bumps is the chip's, so the block takes 1.40% of the 2.5% budget on VDD and 0.83% on VSS,
+those bumps is the chip's, so the block takes 1.33% of the 2.5% budget on VDD and 0.83% on VSS,
 and the chip keeps the rest only if it puts its bumps there. The macros'
 power comes from their typical-only Liberty and the specification's
 estimates (3.0 mW per 256x128 and 1.2 mW per 128x64 macro), so every power,
@@ -224,9 +224,9 @@ lookup that hits in two page sizes is answered from a walk and sets
 empties the page's SRAM sets and, when the double hit took in the 1 GB
 array, that whole array, so a double hit costs other pages some walks but
 never loops. B1 is made as an ECO on A0's routed database, so macros, pins,
-power grid and clock tree are the same. It adds 138 cells, eight of them
-flops on existing clock leaves and scan chains, removes 6, resizes 3 and
-moves none (``runs/signoff_11.rst``).
+power grid and clock tree are the same. It adds 141 cells, ten of them
+flops on existing clock leaves and scan chains, removes 2, resizes 1 and
+moves none (``runs/signoff_17.rst``).
 
 B2 is B1 with ``CTRL.DOUBLE_HIT_OFF`` (bit 2, reset 0). Out of reset B2
 answers lookups exactly as B1, and ``ID`` reads stepping 2. With the bit set,
@@ -238,10 +238,10 @@ is added, removed, moved or resized, the fill stays, and M6 to M9 and V5 to
 V8 are B1's, so a B2 spin pays for M1 to M5 and V1 to V4.
 
 The views of the three steppings replace each other one for one. Their
-timing differs little: the worst setup slack at SS is 122.0 ps in A0 and
-100.4 and 100.3 ps in B1 and B2, on a path inside the block that B1 added,
-hold at FF is 5.1 ps in each, and the port registers' skew is 17.9, 18.0 and
-18.1 ps.
+timing differs little: the worst setup slack at SS is 100.9 ps in A0, from
+``walk_rsp_id`` into the walk response, and 79.7 and 79.4 ps in B1 and B2,
+on a path inside the block into the 1 GB array's clock gate. Hold at FF is 5.3, 6.1 and 5.5 ps, and the port
+registers' skew at SS is 13.9, 13.8 and 13.6 ps (``runs/signoff_17.rst``).
 
 Spare cells
 -----------
@@ -256,9 +256,9 @@ the logic is densest hold two units. The 37 spare flops hang on the clock
 trees, 36 on ``clk`` and one on ``axi_clk``, and sit in the scan chains. Every
 spare is named ``spare_NN_KIND_K``, its inputs are on its cluster's tie nets
 and its output is open. B2 uses some of them (see below); the rest stay free
-for later steppings. B2 uses 77 of the 407 gates and flops: 16 inverters,
-8 NAND2, 11 NOR2, 11 AOI21, 11 OAI21, 9 AOI22, 10 buffers and one flop on
-``clk``, in 15 of the 33 clusters. No XOR2 or delay cell was used, and 36 flops on
+for later steppings. B2 uses 77 of the 407 gates and flops: 18 inverters,
+7 NAND2, 10 NOR2, 12 AOI21, 9 OAI21, 7 AOI22, 13 buffers and one flop on
+``clk``, in 13 of the 33 clusters. No XOR2 or delay cell was used, and 36 flops on
 ``clk`` and the one on ``axi_clk`` stay free.
 The 1 GHz grade
 ---------------
@@ -309,36 +309,36 @@ reset wires to the synchronizers are bounded at 1,000 and 2,000 ps.
      - 1g
      - B2 at 800 MHz
    * - ``clk`` mean arrival at the registers, SS / TT / FF
-     - 283.8 / 216.5 / 178.3 ps
-     - 276.2 / 208.7 / 170.8 ps
+     - 264.9 / 200.8 / 164.4 ps
+     - 256.7 / 191.6 / 155.4 ps
    * - ``axi_clk`` mean arrival, SS / TT / FF
-     - 307.2 / 227.6 / 180.7 ps
-     - 308.5 / 228.4 / 181.1 ps
+     - 288.4 / 213.4 / 169.2 ps
+     - 286.8 / 212.2 / 168.3 ps
    * - Worst setup slack at SS, hold at FF
-     - +31.7 ps, +4.9 ps
-     - +100.3 ps, +5.1 ps
-   * - Port register skew, clock slew at TT
-     - 14.6 ps, 31.0 ps
-     - 18.1 ps, 29.8 ps
+     - +37.4 ps, +6.7 ps
+     - +79.4 ps, +5.5 ps
+   * - Port register skew at SS, clock slew at TT
+     - 17.3 ps, 31.9 ps
+     - 13.6 ps, 32.5 ps
    * - Power at TT on the workload (estimate)
-     - 83.8 mW (macros 69.9 mW)
-     - 67.1 mW (macros 56.2 mW)
+     - 83.4 mW (macros 69.9 mW)
+     - 67.6 mW (macros 56.2 mW)
    * - Static drop, worst rail (estimate)
-     - 11.5 mV (1.64%)
-     - 9.8 mV (1.40%)
+     - 12.1 mV (1.72%)
+     - 9.3 mV (1.33%)
 
-The figures are from ``runs/signoff_1g_3.rst``. The macro power takes the
+The figures are from ``runs/signoff_17.rst``. The macro power takes the
 specification's figures times 1.25 (3.75 mW per 256x128 and 1.5 mW per
 128x64 macro) with their Liberty power at 1 GHz, so power, drop and every
-timing figure through the SRAMs are estimates. The block's drop is 1.64% of
+timing figure through the SRAMs are estimates. The block's drop is 1.72% of
 the 2.5% budget under the same bump assumption as the 800 MHz grade.
 
-The grade's flow holds inputs to 6 ps more than the other paths in its
-hold repair (``runs/signoff_1g_3.rst``), so its worst port hold at FF is
-+7.4 ps (``inv_context[7]``), and the scan inputs keep +14.2 ps or more.
-Its worst hold at FF, +4.9 ps, is a shift path inside the block.
+Like the 800 MHz steppings, the grade's flow holds inputs to 8 ps more
+than the other paths in its hold repair, so its worst port hold at FF is
++12.5 ps (``fill_in_data[52]``) and its worst hold at FF, +6.7 ps, is a
+shift path inside the block (``runs/signoff_16.rst``).
 
-The 1g base carries its own spare fabric of 484 cells (1.02% of 47,568
-placed cells) in the 33 cluster sites of A0's floorplan, 38 of them scan
-flops (37 on ``clk``, one on ``axi_clk``), none used. Its eight scan chains
-hold 1,347 to 1,348 flops each.
+The 1g base carries its own spare fabric of 473 cells (1.00% of 47,130
+placed cells) in the 33 cluster sites of A0's floorplan, 37 of them scan
+flops (36 on ``clk``, one on ``axi_clk``), none used. Its eight scan chains
+hold 1,349 to 1,350 flops each.

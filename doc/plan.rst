@@ -978,7 +978,7 @@ Figures of the first 1g layout here and below are from runs/grade_1g_study.rst.
 Size, power and drop
 ~~~~~~~~~~~~~~~~~~~~
 
-The 1g synthesis gave 40,491 cells and 10,741 registers, against A0's 40,254 and 10,732, which is B1's eight flops and B2's one. Repair and the tree bring that to 48,345 placed cells with the spare fabric in the first 1g layout (47,856 as the flow counts them, against 45,278 for A0), so we expect about 48,000 placed cells and about 5% SLVT. The layout of release 1.2, whose scan reorder walks the whole chains, took 1,186 fewer hold delay cells and has 47,470 placed cells and 5.1% SLVT (runs/signoff_1g_2.rst). Release 1.3's layout, whose inputs are held to 6 ps more, has 47,568 placed cells and 4.1% SLVT (runs/signoff_1g_3.rst).
+The 1g synthesis gave 40,491 cells and 10,741 registers, against A0's 40,254 and 10,732, which is B1's eight flops and B2's one. Repair and the tree bring that to 48,345 placed cells with the spare fabric in the first 1g layout (47,856 as the flow counts them, against 45,278 for A0), so we expect about 48,000 placed cells and about 5% SLVT. The layout of release 1.2, whose scan reorder walks the whole chains, took 1,186 fewer hold delay cells and has 47,470 placed cells and 5.1% SLVT (runs/signoff_1g_2.rst). Release 1.3's layout, whose inputs are held to 6 ps more, has 47,568 placed cells and 4.1% SLVT (runs/signoff_1g_3.rst). The present layout, with the mended RTL, a hold margin of 7 ps and inputs held to 8 ps more, has 47,130 placed cells and 6.5% SLVT (runs/signoff_17.rst).
 
 Power is estimated from A0's 67.1 mW at TT on the workload at 800 MHz (runs/signoff_11.rst). Each macro draws its Liberty power (2.28 mW at 800 MHz) on top of the specification's figure, and sign-off's Liberty power scales with the clock. The cells took the other 10.9 mW in A0, leakage included, and we scale them with the clock and with the cell count as the flow counts it (47,856 against 45,278, a ratio of 1.057). The SLVT cells beyond A0's share add under 0.02 mW of leakage, which the table leaves out.
 
@@ -1001,7 +1001,7 @@ Power is estimated from A0's 67.1 mW at TT on the workload at 800 MHz (runs/sign
      -
      - 84.6 mW, against 67.1 mW
 
-The grid is A0's, so the static drop scales with the current, by 84.6 / 67.1 = 1.26. From A0's 1.40% on VDD and 0.83% on VSS (runs/signoff_11.rst) we expect about 1.8% (12.3 mV) on VDD and 1.05% (7.3 mV) on VSS, against 2.5% (17.5 mV). The worst VDD point stays over the walk cache's macro, whose power rises by the same 1.25. The first 1g sign-off run measured 83.8 mW at TT on the workload (macros 69.9 mW, leakage 1.6 mW) and drops of 1.64% (11.5 mV) on VDD and 1.03% (7.24 mV) on VSS (runs/signoff_1g_1.rst). These remain estimates, since the macros draw only what their Liberty and the specification's figures give.
+The grid is A0's, so the static drop scales with the current, by 84.6 / 67.1 = 1.26. From A0's 1.40% on VDD and 0.83% on VSS (runs/signoff_11.rst) we expect about 1.8% (12.3 mV) on VDD and 1.05% (7.3 mV) on VSS, against 2.5% (17.5 mV). The worst VDD point stays over the walk cache's macro, whose power rises by the same 1.25. The first 1g sign-off run measured 83.8 mW at TT on the workload (macros 69.9 mW, leakage 1.6 mW) and drops of 1.64% (11.5 mV) on VDD and 1.03% (7.24 mV) on VSS (runs/signoff_1g_1.rst). The present layout gives 83.4 mW, 1.72% (12.1 mV) on VDD and 1.03% on VSS (runs/signoff_17.rst). These remain estimates, since the macros draw only what their Liberty and the specification's figures give.
 
 Spare fabric
 ~~~~~~~~~~~~

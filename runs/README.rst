@@ -381,14 +381,40 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - as signoff_15
+   * - `relayout <relayout.rst>`_
+     - ad6738d to 9c7bd62, A0, B1, B2 and 1g
+     - three layouts of every level, judged by sign-off's timing checks
+     - +100.9, +79.7, +79.4, +37.4
+     - 0
+     - +5.3, +6.1, +5.5, +6.7 (inputs +5.3, +7.0, +5.5, +12.5)
+     - 0
+     -
+     - 7,743, 7,759, 7,759, 7,736 um2
+   * - `signoff_16 <signoff_16.rst>`_
+     - 347d903, A0, B1, B2 and 1g
+     - ``make signoff`` in a clean clone: PASS on all four, every project check passing
+     - +100.9, +79.7, +79.4, +37.4
+     - 0
+     - +5.3, +6.1, +5.5, +6.7
+     - 0
+     - 0 (82 of 408 windows)
+     - as relayout
+   * - `signoff_17 <signoff_17.rst>`_
+     - cae73b6, A0, B1, B2 and 1g
+     - ``make signoff`` in a clean clone: PASS on all four, figures equal to signoff_16's, every project check passing
+     - +100.9, +79.7, +79.4, +37.4
+     - 0
+     - +5.3, +6.1, +5.5, +6.7
+     - 0
+     - 0 (82 of 408 windows)
+     - 7,743, 7,759, 7,759, 7,736 um2; 54.5%, 54.6%, 54.6%, 54.5%
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
 the flow's extraction, 48,404 cells, 54.6% utilization, no router
-violations. The head of the flow is now the layout of RTL 6c98407 with the
-fixed outline, the chain order by clock net and the hold repair of
-``hold_repair``, signed off in ``signoff_8``; the pictures in ``doc/`` show
-it.
+violations. The head of the flow is now the third layout of ``relayout``,
+signed off in ``signoff_16`` and again in ``signoff_17``; the pictures in
+``doc/`` show it.
 
 Commits that were not kept
 --------------------------
