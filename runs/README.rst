@@ -408,6 +408,15 @@ check DRC.
      - 0
      - 0 (82 of 408 windows)
      - 7,743, 7,759, 7,759, 7,736 um2; 54.5%, 54.6%, 54.6%, 54.5%
+   * - `release_14 <release_14.rst>`_
+     - bdef43f, A0, B1, B2 and 1g
+     - release 1.4: ``make signoff SIGNOFF_MODE=--release`` in a clean clone, PASS on all four with lock and record judged, every project check passing
+     - +100.9, +79.7, +79.4, +37.4
+     - 0
+     - +5.3, +6.1, +5.5, +6.7
+     - 0
+     - 0 (82 of 408 windows)
+     - as signoff_17
 
 Before the grid change, the layout with every port buffered, including the
 resets, had been routed but not signed off: setup +124.3 ps, hold +6.4 ps on
