@@ -415,7 +415,7 @@ Walk port
 
 A read request holds ``walk_req_valid``, ``walk_req_addr`` and ``walk_req_id`` until ``walk_req_ready`` takes it. Each walker has at most one read outstanding, and ``walk_req_id`` is its number, so responses may return in any order and at any distance. A walker that issued a read waits for its response however long it takes. ``walk_rsp_ready`` is high whenever the core domain is out of reset and the reset sweep is over. A response whose id has no read outstanding is not expected and is ignored.
 
-Integration rule: ``rst_n`` is asserted only together with the reset of the L2's walk-read interface and the resets of both L1 TLBs, so no walk response crosses a core reset and no L1 waits for an answer that the reset dropped. A synchronous reset erases the record of reads in flight, so a response that did cross one could be taken as the answer to a later read.
+Integration rule: ``rst_n`` is asserted only together with the reset of the L2's walk-read interface and the resets of both L1 TLBs, and only while the fill bus carries no beat or together with the resets of the caches that the bus fills, so no walk response crosses a core reset, no L1 waits for an answer that the reset dropped, and no cache waits for a fill beat that the cleared ``fill_out_valid`` dropped. A synchronous reset erases the record of reads in flight, so a response that did cross one could be taken as the answer to a later read.
 
 Arrays, misses and ordering
 ---------------------------

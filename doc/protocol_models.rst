@@ -572,14 +572,19 @@ Decisions the models forced
   (c+2 to c+4). With the walk unit comparing in c+5 and the walker holding its
   page through its refill's c+1, this leaves no gap. The spec's "last four
   cycles" counts the probe's own c+1.
-- The refill owns the pseudo-LRU bits of its set in its c+1. A hit's update of
-  the same set in the same cycle is dropped.
+- When a hit and a refill update the pseudo-LRU bits of one set in the same
+  cycle (the refill's c+1), the hit is applied first, so the refilled way is the
+  most recently used. In the models' two-way set this leaves the bit that the
+  refill alone would leave, so the pipeline model keeps the refill's update.
 - An address invalidation probes in slot s and writes in slot s+3. A refill
   written in between removes its way from the write, so only entries that the
   probe saw are cleared. Without this, safety still holds (the run without it
   passes) but the fresh refill is lost and its page is walked again.
-- An invalidation leaves the queue when it is granted its slot, so an overflow
-  turns only the invalidations still queued into an invalidate-all.
+- In the pipeline model an invalidation leaves the queue when it is granted its
+  slot. The design keeps the invalidation being carried out as one of the eight
+  until its last slot is written (interface specification, Invalidations), so
+  its queue overflows one arrival sooner, and the overflow's invalidate-all,
+  which covers it, replaces that invalidation too.
 - The arbiter order given in the pipeline section. Walk answers never wait for
   queued invalidations.
 - The done port is registered and takes the lowest ready walker. A walk answer
@@ -635,8 +640,8 @@ through.
    or the next set of a sweep). Only the write of an address invalidation, three
    slots after its probe, goes first. A stream of invalidations therefore never
    holds back an answer."
-5. Arrays: "When a refill and a hit update the replacement bits of one set in the
-   same cycle, the refill's update is kept."
+5. Arrays: "When a hit and a refill update one set in the same cycle, the hit is
+   applied first, so the refilled way is the most recently used."
 6. Requests that meet, refill row: "A probe that read earlier and missed is looked
    up again. It hits unless a later refill or an invalidation removed the entry
    in between, in which case it is handled as a new miss."
